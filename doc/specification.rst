@@ -1,0 +1,214 @@
+Moraine-RAST specification
+==========================
+
+Moraine-RAST is the 4x multisample rasterizer and tile sample buffer of one
+shader core. It takes triangle setup and state from the tiler, walks a 16 x 16
+pixel tile in 2 x 2 quads, tests depth and stencil, sends surviving quads to
+the shader core, blends the returned colors into the tile and resolves the
+finished tile to L2. The GPU places it eight times, abutted in a column beside
+the core stack. It is built in ASAP7 for 1.06 GHz (943 ps) at the slow corner
+(SS, 0.63 V, 100 C), from about 50,000 cells and eight 128 x 64 masked 1R1W
+register-file macros.
+
+What is seen at the ports is specified in the interface description. This page
+describes how the block is built: its units, memories, pipeline, clocking,
+floorplan and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Work
+   * - ``moraine_rast``
+     - Top level. Reset synchronizer, reset gating of the four handshake
+       outputs, unit wiring.
+   * - ``rast_input``
+     - Tiler port register, packet decode, STATE and tile registers, protocol
+       errors. Holds STATE until earlier triangles have left the depth
+       pipeline and TILE_BEGIN until the previous tile is resolved.
+   * - ``rast_raster``
+     - Triangle setup (edge and depth constants for the 16 sample offsets of
+       a quad), then the walk of the bounding box: one quad tested a cycle,
+       16 samples against three edges, depth interpolated, one sample-pair op
+       issued a cycle.
+   * - ``rast_depth``
+     - Four depth macros, 512 depth word flags, eight depth and stencil lanes
+       with forwarding, and the assembly of each quad's surviving samples.
+   * - ``rast_quad_out``
+     - Quad FIFO, the quad port register, the 64-quad credit count and the
+       count of quads outstanding at the link.
+   * - ``rast_blend``
+     - Color port register, stray-return check, four color macros, 512 color
+       word flags and ``BLEND_LANES`` blend lanes with hazard forwarding.
+       Lends the color macros' read ports to the resolve.
+   * - ``rast_resolve``
+     - Reads each quad's eight color words, averages the samples and drives
+       the L2 port register.
+   * - ``rast_tile_ctrl``
+     - Starts the resolve once the tile has drained.
+   * - ``rast_chain``
+     - Event bits and the registered chain.
+   * - ``rast_sram_128x64``, ``rast_clock_gate``, ``rast_reset_sync``
+     - Wrappers for the macro, the integrated clock gate and the reset
+       synchronizer.
+
+Memories
+--------
+
+Depth macro ``k`` and color macro ``k`` hold pixel position ``k`` of every
+quad. Word ``2 q + pair`` holds the two samples of the pair, sample
+``2 pair`` in bits 31:0 and sample ``2 pair + 1`` in bits 63:32. A depth
+sample is D24 in bits 31:8 and stencil in bits 7:0. A color sample is RGBA8
+with R in the low byte.
+
+The 1,024 word flags are flip-flops, one for each word of the eight macros. A
+set flag means that the word holds this tile's values. A clear flag means that
+both samples still read as the clear values, whatever the macro holds.
+TILE_BEGIN clears all flags in one cycle, so a new tile needs no macro clear.
+The depth unit owns the depth flags and the blend unit the color flags.
+
+Depth update path
+-----------------
+
+Overlapping triangles hit the same depth word in consecutive cycles, so the
+update path has a fixed length and forwards instead of stalling. Cycle 0 is
+the raster's op register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - Read address ``{quad, pair}`` to the four depth macros. Flag read
+       address.
+   * - 1
+     - Macro read. Read data registered at once, with the flags, depths and
+       coverage of the op.
+   * - 2
+     - Forward select, 24-bit compare, stencil test and op, write-mask merge.
+       Result registered.
+   * - 3
+     - Masked write to the depth macros and flag update. The write lands on
+       the edge that ends cycle 3.
+
+An op issued ``d`` cycles after another op on the same word reads a stale word
+and a stale flag for ``d`` = 1, 2 and 3, because the macro's read on the edge
+of a write returns the old word. Cycle 2 therefore takes, for each sample, the
+first of these that applies:
+
+1. the youngest of the three in-flight results (the result register and two
+   delay registers behind it) whose write mask covers the sample,
+2. the clear depth and stencil, where the word's registered flag is clear,
+3. the registered read data.
+
+An op first touches a word when the flag is clear and no in-flight result
+covers it. It then writes the whole word, with the clear value in a sample
+that it does not update. Otherwise it writes only its covered samples. The
+forward selects are decoded in cycle 1 from registered addresses, so cycle 2
+holds only the select, the compare and the merge. Nothing stalls cycles 1 to
+3 once an op is issued.
+
+Internal interfaces
+-------------------
+
+All unit signals are active high and registered at their source unless noted.
+``reset`` is the synchronized reset, synchronous and active high.
+
+Raster to depth (cycle 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``op_valid``
+     - 1
+     - an op is issued this cycle; the depth unit never stalls it
+   * - ``op_quad``, ``op_pair``
+     - 6, 1
+     - word address ``{op_quad, op_pair}``
+   * - ``op_coverage``
+     - 8
+     - covered samples, bit ``2k + j`` for sample ``2 pair + j`` of pixel k
+   * - ``op_depth``
+     - 192
+     - interpolated and clamped depth, sample ``2k + j`` in bits
+       ``24(2k+j)+23 : 24(2k+j)``
+   * - ``op_last``
+     - 1
+     - last op of the quad (a quad has one op for each pair with coverage)
+   * - ``op_tag``
+     - 16
+     - primitive tag
+
+The depth unit answers each quad three cycles after its last op, with
+``out_valid`` for one cycle, ``out_quad``, ``out_coverage`` (16 surviving
+samples, bit ``4k + s``, possibly all 0), ``out_tag`` and ``out_blend`` (the
+blend enable of the state). ``depth_idle`` is high when no op is in cycles 1
+to 3.
+
+Shared registers from the input unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``state_depth_func``, ``state_depth_write``, ``state_stencil_func``,
+``state_stencil_ref``, ``state_stencil_read_mask``,
+``state_stencil_write_mask``, ``state_op_sfail``, ``state_op_zfail``,
+``state_op_zpass`` and ``state_blend_enable`` change only while the raster
+and depth units are idle. ``tile_x``, ``tile_y``, ``clear_depth``,
+``clear_stencil`` and ``clear_color`` change only at TILE_BEGIN, when
+``tile_begin`` pulses for one cycle and both units clear their flags.
+
+Quad output and color return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quad output unit pushes each depth answer with any surviving sample into
+the quad FIFO and counts it against the 64-quad credit. It gives the raster
+``issue_allowed``, which is low when the FIFO could not take every quad that
+might still leave the depth pipeline or the credit is used up. It also counts
+quads transferred on the link and not yet returned, and gives
+``link_outstanding_zero``.
+
+The blend unit takes ``color_data`` into its port register. A return accepted
+while ``link_outstanding_zero`` is high is a stray: it pulses
+``color_stray`` and writes nothing. Any other pulses ``color_return``, which
+ends the quad's credit and its link count. ``blend_idle`` is high when the
+port register and the blend pipeline are empty and every write has landed.
+
+Resolve
+~~~~~~~
+
+The resolve borrows the color macros' read ports only while the blend unit is
+idle. It drives ``resolve_read_valid`` and ``resolve_read_address``, and the
+blend unit returns the four words in ``resolve_read_data`` (macro ``k`` in
+bits ``64k+63 : 64k``) with their flags in ``resolve_read_flags``, both valid
+in the cycle after the read. ``resolve_done`` pulses when the last L2 beat is
+accepted.
+
+Tile control
+~~~~~~~~~~~~
+
+``resolve_start`` pulses once TILE_END has been accepted and the raster and
+depth units are idle, the quad FIFO and its port register are empty, no quad
+is counted against the credit, and ``blend_idle`` is high.
+
+Clocks and reset
+----------------
+
+``clk`` is the only clock. Register groups that idle for long stretches run
+behind ``rast_clock_gate`` instances (flag banks, blend pipeline, resolve,
+triangle setup), each gate driving at least 32 flip-flops. A gate's enable
+includes ``reset``, so that synchronous resets reach gated registers. The
+test enable of every gate is ``scan_en``.
+
+``rst_n`` passes through the two-stage ``rast_reset_sync``, whose assertion
+and release are both synchronous. The block has no asynchronous reset, so
+every flip-flop is an ordinary scan flip-flop. The synchronized reset drives
+the synchronous resets and gates ``tiler_ready``, ``color_ready``,
+``quad_valid`` and ``l2_valid`` after their registers.
