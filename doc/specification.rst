@@ -212,3 +212,119 @@ and release are both synchronous. The block has no asynchronous reset, so
 every flip-flop is an ordinary scan flip-flop. The synchronized reset drives
 the synchronous resets and gates ``tiler_ready``, ``color_ready``,
 ``quad_valid`` and ``l2_valid`` after their registers.
+
+Timing budgets
+--------------
+
+The block is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+derates on cells and nets, 28 ps of setup and 10 ps of hold uncertainty, and
+hold also at the fast corner. The macros have only a typical timing view, so
+they carry a 10% derate and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation
+     - Left for logic and wire
+   * - Register to register
+     - 943 - 28 uncertainty, less 5% late derate and about 30 ps of setup
+     - about 840 ps
+   * - Macro read to register
+     - 218 ps clock to data, 240 ps with the 10% derate
+     - about 600 ps, so read data is registered at once
+   * - Register to macro write
+     - 50 ps setup, 55 ps derated
+     - about 790 ps
+   * - West input to register
+     - 943 - 470 budget - 28, less derate and setup
+     - about 380 ps, so boundary registers sit beside the pins
+   * - East input to register
+     - 943 - 330 budget - 28, less derate and setup
+     - about 540 ps
+
+The tightest fixed stage is cycle 2 of the depth update path: a forward
+select, a 24-bit compare, the stencil test and op and the write-mask merge, in
+about 15 gate levels. The blend multiply and divide take two stages.
+
+Port budgets count from the mean clock arrival at the registers, so a change
+of insertion delay moves every port path together.
+
+Floorplan
+---------
+
+The data path splits by pixel position, and pixel ``k`` uses only depth macro
+``k`` and color macro ``k``. The block is therefore four horizontal slices
+between two macro walls, with a shared front end on the west side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Width
+     - Contents
+   * - West column
+     - about 28 um
+     - tiler port, packet decode, raster, depth interpolation, tile control,
+       L2 port, reset synchronizer, chain registers
+   * - Depth wall
+     - 8.36 um
+     - the four depth macros abutted in one column, pins facing east
+   * - Center
+     - about 50 um
+     - slice ``k``: depth lanes and flags of pixel ``k`` at the depth macro's
+       pins, blend lane and color flags at the color macro's pins, resolve
+       lane, quad and color link registers at its east side
+   * - Color wall
+     - 8.36 um
+     - the four color macros abutted in one column, pins facing west
+   * - East strip
+     - about 3 um
+     - port buffers of the shader links
+
+Each macro is 8.36 um by 33.6 um, so a wall of four is 134.4 um high. Both
+walls are flush with one core edge, pixel 0 at the north. The outline is a
+rectangle 1.5 times as high as it is wide, sized so that the scan-inserted
+standard cells and the eight macros fill 56% of the core. A core lower than
+134.4 um would need a new wall plan, not a split of the walls.
+
+The tiler pins sit on the upper west edge, ``clk``, ``rst_n`` and the test
+pins at mid-height, and ``l2_data`` for pixel ``k`` beside slice ``k``. The
+quad link sits on the upper east edge and ``color_data`` for pixel ``k``
+beside slice ``k``. ``chain_in`` on the north edge and ``chain_out`` on the
+south edge are on M5 at the same x offsets in the west column, so abutted
+instances connect with no routing. Signals use M1 to M7 and pins M4 to M7.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 straps cross the macros to reach their M4 supply
+pins. An M8 and M9 mesh spans the block, and its M9 straps run to the north
+and south edges, where they are the block's supply pins and join those of the
+abutted neighbours. Static drop is judged at the typical corner, fed at the M9
+pins, with 2.5 mW for each macro. The block's limit is 2% of the supply on
+each rail. The GPU's own grid above the M9 straps has a share of its own,
+since the drops of the two levels add.
+
+Clock tree
+----------
+
+The tree targets 350 ps of insertion delay and 80 ps of skew at every corner,
+with skew taken over every sequential sink, macro clock pins included. Clock
+wires are estimated on M5, the trunk uses BUFx12, and LVT is the flavor of
+flip-flops and clock buffers. The macro clock pins are taken off the net
+before the tree is built and hung afterwards on a tap about 40 ps ahead of the
+flip-flops. That covers the macros' 50 ps input hold at every corner, in place
+of about four hold buffers on each of the 1,152 macro inputs, and the offset
+counts inside the 80 ps skew.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (SDFH), and sixteen chains are stitched by
+location after placement. ``scan_en`` also forces every clock gate open. The
+scan cell has only an inverted output, so each chain inverts once per cell. No
+chain ends on the first stage of the reset synchronizer. In ``shift`` the
+clock runs at 5 ns with ``test_mode`` and ``scan_en`` at 1, and in
+``capture`` at 5 ns with ``scan_en`` at 0. Every port is held to half the scan
+period in both test modes.

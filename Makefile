@@ -1,0 +1,98 @@
+# Moraine-RAST build targets
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/moraine_rast/base
+STAMPS := $(FLOW_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add
+# DFFHQx4 to it. That flop has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# A scratch netlist can replace rtl/*.sv: make synth RTL_FILES="..."
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' RTL_FILES='$(RTL_FILES)'
+
+OPENROAD = openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+
+FLOW_TCL := $(wildcard flow/*.tcl)
+
+.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-fault place-picture FORCE
+
+# Stages run again when the content of their inputs changes. Each stamp's
+# .hash file is rewritten only when the hash of its inputs differs.
+define content_hash
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(STAMPS)/yosys.hash: FORCE
+	$(call content_hash,$@,$(RTL_FILES) flow/config.mk,$(DONT_USE))
+
+$(STAMPS)/synth.hash: FORCE
+	$(call content_hash,$@,constraints/moraine_rast.sdc)
+
+$(STAMPS)/floorplan.hash: FORCE
+	$(call content_hash,$@,flow/config.mk flow/moraine_rast.pins $(FLOW_TCL))
+
+$(STAMPS)/place.hash: FORCE
+	$(call content_hash,$@,flow/config.mk $(FLOW_TCL))
+
+$(STAMPS)/yosys.done: $(STAMPS)/yosys.hash
+	$(ORFS) do-yosys-canonicalize do-yosys
+	@touch $@
+
+$(STAMPS)/synth.done: $(STAMPS)/yosys.done $(STAMPS)/synth.hash
+	cp constraints/moraine_rast.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	@touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.hash
+	$(ORFS) do-floorplan
+	@touch $@
+
+$(STAMPS)/global_place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/global_place.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@touch $@
+
+synth: $(STAMPS)/synth.done
+
+floorplan: $(STAMPS)/floorplan.done
+
+place: $(STAMPS)/place.done
+
+# Through global placement, for CI: the SDC in every mode, macros, supplies
+ci-place: $(STAMPS)/global_place.done
+	@for mode in flow func shift capture; do \
+		RAST_DB=$(RESULTS)/3_3_place_gp.odb RAST_CHECK_MODE=$$mode RUN_LOG_NAME_STEM=ci_place_$$mode \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_place_check.tcl > $(FLOW_WORK)/ci_place_$$mode.log 2>&1; \
+		grep -E '^(FAIL|ci_place_check)' $(FLOW_WORK)/ci_place_$$mode.log || echo "ci_place_check ($$mode) did not finish"; \
+		grep -q 'ci_place_check .*: clean' $(FLOW_WORK)/ci_place_$$mode.log || exit 1; \
+	done
+
+check-floorplan: $(STAMPS)/place.done
+	RAST_DB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a copy with a depth macro unmirrored and a chain pin moved
+check-floorplan-fault: $(STAMPS)/place.done
+	RAST_DB=$(RESULTS)/3_place.odb RAST_FAULT_DB=$(FLOW_WORK)/fault/3_place_fault.odb \
+		$(OPENROAD) scripts/check_floorplan_fault.tcl
+	@if RAST_DB=$(FLOW_WORK)/fault/3_place_fault.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+		echo "check_floorplan passed a faulty database"; exit 1; \
+	else \
+		echo "check_floorplan failed on the faulty database, as it must"; \
+	fi
+
+# OpenROAD's own image export needs a display, so KLayout draws the picture
+place-picture: $(STAMPS)/place.done
+	RAST_DB=$(RESULTS)/3_place.odb RAST_BOXES=$(FLOW_WORK)/place_boxes.txt $(OPENROAD) flow/picture.tcl
+	klayout -zz -rd boxes=$(FLOW_WORK)/place_boxes.txt -rd image=$(FLOW_WORK)/place.png -r flow/picture.py

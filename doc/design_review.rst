@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and saw only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could show.
+Every row below gives the failing case, its severity, the fix now in the
+specification and the test or run that covers it. A row says "open" until its
+covering test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - The depth forward select took in-flight results, then read data, then
+       the clear value. On the second tile a first touch compared against the
+       previous tile's depth, and an op two cycles behind saw a stale clear
+       flag and tested against the clear depth.
+     - Per sample: youngest covering in-flight result, else the clear value
+       where the registered flag is clear, else the read data (specification,
+       Depth update path).
+     - open: bench run ``overlap``
+   * - 2
+     - high
+     - The resolve could start while the tile's last quad still waited for
+       ``quad_ready``, and then read the clear color for it or blend it into
+       the next tile.
+     - Quads are counted when they enter the quad FIFO. The resolve waits for
+       an empty FIFO and port register, every counted quad returned and the
+       blend pipeline drained.
+     - open: bench run ``drain``
+   * - 3
+     - high
+     - Quads outstanding at the shader had no bound, so a count sized for one
+       tile wrapped under overdraw. A stray return wrapped the count and hung
+       the next TILE_END.
+     - Credit limit of 64 quads. A stray return is accepted, writes nothing
+       and raises the error event.
+     - open: bench run ``credit``
+   * - 4
+     - high
+     - Registered ready and valid outputs stayed high on the edge at which
+       reset took effect, so a beat was accepted and lost.
+     - Synchronous assertion and release of the synchronized reset, which
+       gates the four handshake outputs after their registers.
+     - open: bench run ``reset``
+   * - 5
+     - high
+     - The depth pipeline had no place to stop for ``quad_ready``. Freezing it
+       lost a read word, and a held first-touch write deadlocked the color
+       port.
+     - A FIFO after the depth result. Issue stops on FIFO credit, and cycles
+       1 to 3 never stall.
+     - open: bench run ``stalls``
+   * - 6
+     - high
+     - A first-touch clear fill of the color macros took the color write port
+       for a whole tile, so the depth figure depended on the shader's queue
+       (320 cycles at a queue of 16).
+     - No clear fill. One flag per word, 512 depth and 512 color, and the
+       blend unit writes the whole word on its first write.
+     - open: bench run ``workload`` (``depth_tile_cycles`` of 128)
+   * - 7
+     - high
+     - The macros need 50 ps of hold on all 1,152 inputs at every corner,
+       about four buffers each from a flip-flop at the fast corner.
+     - The macro clock pins come off the tree before it is built and hang on
+       a tap about 40 ps ahead of the flip-flops, inside the 80 ps skew.
+     - open: routed hold at FF and SS with the hold-buffer count
+   * - 8
+     - medium
+     - The blend hazard check compared only consecutive quads. At 8 lanes a
+       quad takes 2 cycles, so in the order P Q P the second P read the old
+       word.
+     - The hazard window is counted in cycles from a read to the landed write
+       of the same word, whatever lies between.
+     - open: bench run ``blend_order`` at 2, 4 and 8 lanes
+   * - 9
+     - medium
+     - Choosing ``BLEND_LANES`` nearest 50,000 cells picked 5, which needs the
+       same 4 cycles a quad as 4 lanes.
+     - Legal values are 2, 4 and 8, and any other stops elaboration.
+     - open: elaboration at 3, 5, 6 and 7 fails
+   * - 10
+     - medium
+     - The echo in ``color_data[159:128]`` had to carry a screen position,
+       blend enable and write mask, 39 bits in 32.
+     - ``quad_data`` carries the tile position. The echo carries only quad,
+       blend enable and write mask (23 bits).
+     - open: bench run ``random`` (round trip at tile 255, 255, quad 63)
+   * - 11
+     - medium
+     - Resetting one instance cleared its chain register, so events from the
+       cores north of it were lost while it stayed in reset.
+     - The 28 pass-through chain flip-flops have no reset.
+     - open: column simulation of eight instances, one held in reset
+   * - 12
+     - medium
+     - The center held about 60% of the cells and faced all 1,680 macro
+       signal pins, while the east strip stayed under 17% used.
+     - East strip of about 3 um with port buffers only, link registers at the
+       east edge of the center, and the center widened to about 50 um.
+     - open: utilization per region after global placement, and global route
+       overflow at the macro faces
+   * - 13
+     - medium
+     - The stock clock tree reached 480 ps of insertion and put the SRAM clock
+       pins on a separate tree 150 ps early.
+     - Own recipe: M5 clock wire model, BUFx12 trunk, macro pins on an early
+       tap, gates placed with their groups.
+     - open: insertion and skew per corner after the tree and after routing
+   * - 14
+     - medium
+     - A fallback split each wall into two columns below a 140.4 um core
+       height, which left a center of about 24 um at 95%.
+     - Four-high walls flush with one core edge are kept down to a 134.4 um
+       core height. A smaller outline needs a new plan.
+     - open: floorplan-only run at the smallest outline

@@ -1,0 +1,58 @@
+# Core size from the synthesized area with scan flops
+source $::env(RAST_FLOW_DIR)/rast.tcl
+
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [[rast::block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[rast::microns [$master getWidth]] * [rast::microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[LRS]+)$} [$master getName] -> drive suffix]} {
+        set twin [$db findMaster SDFHx${drive}_$suffix]
+        set twin_area [expr {[rast::microns [$twin getWidth]] * [rast::microns [$twin getHeight]]}]
+        set scan_growth [expr {$scan_growth + $twin_area - $area}]
+    }
+}
+
+set utilization [rast::setting RAST_CORE_UTILIZATION]
+set aspect [rast::setting RAST_CORE_ASPECT]
+set margin [rast::dbu_of [rast::setting RAST_CORE_MARGIN]]
+set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+
+# Rows and sites set the grid. The core's top edge also sits on the M4
+# track pitch, so that macros flush with it have their pins on tracks.
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set track [rast::dbu_of 0.048]
+set target_height [expr {sqrt($core_area * $aspect) * [rast::dbu]}]
+set rows [expr {round($target_height / $row_height)}]
+set best ""
+for {set offset 0} {$offset < 16} {incr offset} {
+    foreach candidate [list [expr {$rows + $offset}] [expr {$rows - $offset}]] {
+        if {$best eq "" && ($margin + $candidate * $row_height) % $track == 0} {
+            set best $candidate
+        }
+    }
+}
+set height [expr {$best * $row_height}]
+set width [expr {round($height / $aspect / $site_width) * $site_width}]
+
+set ::env(CORE_AREA) [lmap value [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]] {rast::microns $value}]
+set ::env(DIE_AREA) [lmap value [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]] {rast::microns $value}]
+
+puts [format "Core sizing: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, at %.0f%% -> %.1f um2" \
+    $cell_area $scan_growth $macro_area [expr {100 * $utilization}] $core_area]
+puts [format "Core sizing: %.3f x %.3f um (height/width %.4f), die %s" \
+    [rast::microns $width] [rast::microns $height] [expr {double($height) / $width}] $::env(DIE_AREA)]

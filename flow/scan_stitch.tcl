@@ -1,0 +1,112 @@
+# Scan chains stitched by location
+source $::env(RAST_FLOW_DIR)/rast.tcl
+
+set block [rast::block]
+set chains [rast::setting RAST_SCAN_CHAINS 16]
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[rast::is_scan_flop $inst]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $x $y $inst]
+    }
+}
+set count [llength $flops]
+if {$count < $chains} {
+    utl::error FLW 910 "$count scan flops for $chains chains"
+}
+
+# One chain a horizontal band, north to south, with equal counts. Each chain
+# runs east along the upper half of its band and back west along the lower
+# half, so that it starts and ends near the scan pins on the west edge.
+set flops [lsort -integer -decreasing -index 1 $flops]
+set order {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set band [lrange $flops $first $last]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
+    set back [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+    set members [lmap entry [concat $outward $back] {lindex $entry 2}]
+
+    # A chain ending on the synchronizer's first stage would sample an
+    # asynchronous input straight into scan_out.
+    if {[string match u_reset_sync/first_stage* [[lindex $members end] getName]]} {
+        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+    lappend order $members
+}
+
+set chain 0
+foreach members $order {
+    set source_bterm [$block findBTerm "scan_in\[$chain\]"]
+    set net [$source_bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $source_bterm connect $net
+    }
+    set net [rast::buffered_net $net]
+
+    foreach inst $members {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_scan"]
+            $output connect $net
+        }
+    }
+
+    # scan_out is tied low in the RTL. Take the tie off, or the input of the
+    # port buffer if the placer has buffered the port, and drive it from the
+    # last flop.
+    set sink_bterm [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$sink_bterm getNet]
+    set sink ""
+    set tie_net ""
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [rast::is_repeater $inst]} {
+            set sink [lindex [lmap term [$inst getITerms] {
+                if {![$term isInputSignal]} continue
+                set term
+            }] 0]
+            set tie_net [$sink getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set tie_net $port_net
+        }
+    }
+    if {$sink ne ""} {
+        $sink disconnect
+        $sink connect $net
+    } else {
+        $sink_bterm disconnect
+        $sink_bterm connect $net
+    }
+    if {$tie_net ne "" && $tie_net ne "NULL"} {
+        set loads [llength [lmap term [$tie_net getITerms] {
+            if {![$term isInputSignal]} continue
+            set term
+        }]]
+        if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+            foreach term [$tie_net getITerms] {
+                if {[string match TIELO* [[[$term getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [$term getInst]
+                }
+            }
+            if {[llength [$tie_net getITerms]] == 0} {
+                odb::dbNet_destroy $tie_net
+            }
+        }
+    }
+    incr chain
+}
+
+set lengths [lmap members $order {llength $members}]
+puts "Scan stitch: $count flops in $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+# The placer's timing repair adds buffers without supply connections
+global_connect

@@ -1,0 +1,269 @@
+// Tiler port, packet decode, STATE and tile registers.
+//
+// Beats enter a head register through a one-entry skid buffer, so tiler_ready
+// can come straight from a flop and a beat accepted in the cycle the head
+// stalls is still kept. The decode takes the head once the unit it feeds can
+// take the packet: triangles go to the descriptor register for the raster,
+// STATE waits for the raster and depth units to drain, and TILE_BEGIN waits
+// until the previous tile has been resolved. Refused packets are dropped with
+// an error pulse.
+module rast_input (
+    input  logic               clk,
+    input  logic               reset,
+
+    input  logic               tiler_valid,
+    output logic               tiler_ready,
+    // Packets use bits 238:0 of a beat
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [255:0]       tiler_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output logic               triangle_valid,
+    input  logic               triangle_ready,
+    output logic [2:0]         triangle_qx0,
+    output logic [2:0]         triangle_qy0,
+    output logic [2:0]         triangle_qx1,
+    output logic [2:0]         triangle_qy1,
+    output logic [15:0]        triangle_tag,
+    output logic [2:0][16:0]   triangle_a,
+    output logic [2:0][16:0]   triangle_b,
+    output logic [2:0][26:0]   triangle_c,
+    output logic [39:0]        triangle_z0,
+    output logic [31:0]        triangle_dzx,
+    output logic [31:0]        triangle_dzy,
+
+    input  logic               raster_idle,
+    input  logic               depth_idle,
+    input  logic               resolve_busy,
+    input  logic               resolve_done,
+
+    output logic [2:0]         state_depth_func,
+    output logic               state_depth_write,
+    output logic [2:0]         state_stencil_func,
+    output logic [7:0]         state_stencil_ref,
+    output logic [7:0]         state_stencil_read_mask,
+    output logic [7:0]         state_stencil_write_mask,
+    output logic [2:0]         state_op_sfail,
+    output logic [2:0]         state_op_zfail,
+    output logic [2:0]         state_op_zpass,
+    output logic               state_blend_enable,
+
+    output logic [7:0]         tile_x,
+    output logic [7:0]         tile_y,
+    output logic [23:0]        clear_depth,
+    output logic [7:0]         clear_stencil,
+    output logic [31:0]        clear_color,
+    output logic               tile_begin,
+    output logic               tile_end,
+    output logic               tile_active,
+    output logic               input_error
+);
+
+    localparam int BeatBits = 239;
+
+    // Port register and skid buffer
+    logic                head_valid;
+    logic [BeatBits-1:0] head_data;
+    logic                skid_valid;
+    logic [BeatBits-1:0] skid_data;
+    logic                ready_register;
+    logic                head_take;
+
+    logic accept;
+    logic head_open;
+    logic skid_valid_next;
+
+    assign accept = tiler_valid & ready_register;
+    assign head_open = ~head_valid | head_take;
+    assign skid_valid_next = ~head_open & (skid_valid | accept);
+    assign tiler_ready = ready_register;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            head_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            ready_register <= 1'b1;
+        end else begin
+            if (head_open) begin
+                head_valid <= skid_valid | accept;
+            end
+            skid_valid <= skid_valid_next;
+            ready_register <= ~skid_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (head_open) begin
+            head_data <= skid_valid ? skid_data : tiler_data[BeatBits-1:0];
+        end
+        if (ready_register) begin
+            skid_data <= tiler_data[BeatBits-1:0];
+        end
+    end
+
+    // Packet decode
+    logic tile_open;
+    logic plane_beat;
+    logic plane_drop;
+
+    logic [3:0] head_type;
+    logic is_begin;
+    logic is_state;
+    logic is_flat;
+    logic is_plane;
+    logic is_end;
+    logic is_unknown;
+    logic is_triangle;
+
+    assign head_type = head_data[3:0];
+    assign is_begin = ~plane_beat & (head_type == 4'd1);
+    assign is_state = ~plane_beat & (head_type == 4'd2);
+    assign is_flat = ~plane_beat & (head_type == 4'd3);
+    assign is_plane = ~plane_beat & (head_type == 4'd4);
+    assign is_end = ~plane_beat & (head_type == 4'd5);
+    assign is_unknown = ~plane_beat & ((head_type == 4'd0) | (head_type > 4'd5));
+    assign is_triangle = is_flat | is_plane;
+
+    logic refuse;
+    logic triangle_take;
+    logic state_take;
+    logic begin_take;
+    logic end_take;
+
+    assign refuse = is_unknown | ((is_triangle | is_end) & ~tile_open) | (is_begin & tile_open);
+    // The raster's ready is a flop, so the descriptor register can be
+    // reloaded in the cycle in which the raster lets go of it
+    assign triangle_take = is_triangle & tile_open & (~triangle_valid | triangle_ready);
+    assign state_take = is_state & ~triangle_valid & raster_idle & depth_idle;
+    assign begin_take = is_begin & ~tile_open & ~tile_active & ~resolve_busy;
+    assign end_take = is_end & tile_open & ~triangle_valid;
+
+    assign head_take = head_valid & (plane_beat | refuse | triangle_take | state_take | begin_take | end_take);
+
+    // Combinational, so that this error and a stray color return reach the
+    // event chain with the same delay and two errors stay two pulses.
+    assign input_error = head_valid & refuse;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            plane_beat <= 1'b0;
+            plane_drop <= 1'b0;
+        end else if (head_valid) begin
+            if (plane_beat) begin
+                plane_beat <= 1'b0;
+            end else if (is_plane & (refuse | triangle_take)) begin
+                plane_beat <= 1'b1;
+                plane_drop <= refuse;
+            end
+        end
+    end
+
+    // Triangle descriptor
+    logic load_edges;
+    logic load_plane;
+    logic plane_ready;
+
+    assign load_edges = head_valid & triangle_take;
+    assign plane_ready = head_valid & plane_beat & ~plane_drop;
+    assign load_plane = (load_edges & is_flat) | plane_ready;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            triangle_valid <= 1'b0;
+        end else if (load_plane) begin
+            triangle_valid <= 1'b1;
+        end else if (triangle_ready) begin
+            triangle_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_edges) begin
+            triangle_qx0 <= head_data[6:4];
+            triangle_qy0 <= head_data[9:7];
+            triangle_qx1 <= head_data[12:10];
+            triangle_qy1 <= head_data[15:13];
+            triangle_tag <= head_data[31:16];
+            for (int e = 0; e < 3; e++) begin
+                triangle_a[e] <= head_data[61*e+32 +: 17];
+                triangle_b[e] <= head_data[61*e+49 +: 17];
+                triangle_c[e] <= head_data[61*e+66 +: 27];
+            end
+        end
+        if (load_plane) begin
+            if (plane_beat) begin
+                triangle_z0 <= head_data[39:0];
+                triangle_dzx <= head_data[71:40];
+                triangle_dzy <= head_data[103:72];
+            end else begin
+                triangle_z0 <= {8'd0, head_data[238:215], 8'd0};
+                triangle_dzx <= '0;
+                triangle_dzy <= '0;
+            end
+        end
+    end
+
+    // STATE registers
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            state_depth_func <= 3'd7;
+            state_depth_write <= 1'b1;
+            state_stencil_func <= 3'd7;
+            state_stencil_ref <= 8'h00;
+            state_stencil_read_mask <= 8'hff;
+            state_stencil_write_mask <= 8'hff;
+            state_op_sfail <= 3'd0;
+            state_op_zfail <= 3'd0;
+            state_op_zpass <= 3'd0;
+            state_blend_enable <= 1'b0;
+        end else if (head_valid & state_take) begin
+            state_depth_func <= head_data[6:4];
+            state_depth_write <= head_data[7];
+            state_stencil_func <= head_data[10:8];
+            state_stencil_ref <= head_data[18:11];
+            state_stencil_read_mask <= head_data[26:19];
+            state_stencil_write_mask <= head_data[34:27];
+            state_op_sfail <= head_data[37:35];
+            state_op_zfail <= head_data[40:38];
+            state_op_zpass <= head_data[43:41];
+            state_blend_enable <= head_data[44];
+        end
+    end
+
+    // Tile registers
+    always_ff @(posedge clk) begin
+        if (head_valid & begin_take) begin
+            tile_x <= head_data[11:4];
+            tile_y <= head_data[19:12];
+            clear_depth <= head_data[43:20];
+            clear_stencil <= head_data[51:44];
+            clear_color <= head_data[83:52];
+        end
+    end
+
+    // Tile open runs from TILE_BEGIN to TILE_END as the tiler sees it. Tile
+    // active lasts until the tile's last L2 beat and holds off the next
+    // TILE_BEGIN.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            tile_open <= 1'b0;
+            tile_active <= 1'b0;
+            tile_begin <= 1'b0;
+            tile_end <= 1'b0;
+        end else begin
+            tile_begin <= head_valid & begin_take;
+            tile_end <= head_valid & end_take;
+            if (head_valid & begin_take) begin
+                tile_open <= 1'b1;
+            end else if (head_valid & end_take) begin
+                tile_open <= 1'b0;
+            end
+            if (head_valid & begin_take) begin
+                tile_active <= 1'b1;
+            end else if (resolve_done) begin
+                tile_active <= 1'b0;
+            end
+        end
+    end
+
+endmodule

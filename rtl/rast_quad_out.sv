@@ -1,0 +1,134 @@
+// Quad FIFO, quad port register and the counts of quads at the shader.
+//
+// Every depth answer with a surviving sample is pushed into the FIFO and
+// counted against the 64-quad credit until its color returns. The raster may
+// issue while the FIFO has room for every quad that could still leave the
+// depth pipeline and the credit can cover them. issue_allowed is a register,
+// so it also leaves room for the op being issued while it is computed and the
+// next one.
+module rast_quad_out (
+    input  logic                clk,
+    input  logic                reset,
+
+    input  logic                op_valid,
+    input  logic                op_last,
+
+    input  logic                depth_valid,
+    input  logic [5:0]          depth_quad,
+    input  logic [15:0]         depth_coverage,
+    input  logic [15:0]         depth_tag,
+    input  logic                depth_blend,
+
+    input  logic [7:0]          tile_x,
+    input  logic [7:0]          tile_y,
+
+    output logic                quad_valid,
+    input  logic                quad_ready,
+    output logic [63:0]         quad_data,
+
+    input  logic                color_return,
+
+    output logic                issue_allowed,
+    output logic                link_outstanding_zero,
+    output logic                quad_out_idle
+);
+
+    localparam int FifoDepth = 8;
+    localparam int PointerBits = 3;
+    localparam int CreditLimit = 64;
+
+    // Quads still in the depth pipeline, cycles 1 to 3
+    logic [2:0] last_in_flight;
+    logic [2:0] in_flight;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            last_in_flight <= '0;
+        end else begin
+            last_in_flight <= {last_in_flight[1:0], op_valid & op_last};
+        end
+    end
+
+    assign in_flight = 3'(op_valid & op_last) + 3'(last_in_flight[0])
+        + 3'(last_in_flight[1]) + 3'(last_in_flight[2]);
+
+    // FIFO
+    logic [FifoDepth-1:0][38:0] entry;
+    logic [PointerBits-1:0] write_pointer;
+    logic [PointerBits-1:0] read_pointer;
+    logic [PointerBits:0]   fifo_count;
+    logic                   push;
+    logic                   pop;
+
+    assign push = depth_valid & (depth_coverage != '0);
+    assign pop = (fifo_count != '0) & (~quad_valid | quad_ready);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= '0;
+            read_pointer <= '0;
+            fifo_count <= '0;
+        end else begin
+            if (push) begin
+                write_pointer <= write_pointer + 1'b1;
+            end
+            if (pop) begin
+                read_pointer <= read_pointer + 1'b1;
+            end
+            fifo_count <= fifo_count + (PointerBits+1)'(push) - (PointerBits+1)'(pop);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            entry[write_pointer] <= {depth_blend, depth_tag, depth_coverage, depth_quad};
+        end
+    end
+
+    // Port register. Tile x and y are constant while any quad of the tile is
+    // at the port, so they come straight from the tile registers.
+    logic [38:0] port;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            quad_valid <= 1'b0;
+        end else if (~quad_valid | quad_ready) begin
+            quad_valid <= pop;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop) begin
+            port <= entry[read_pointer];
+        end
+    end
+
+    assign quad_data = {9'd0, port, tile_y, tile_x};
+
+    // Credit and link counts
+    logic [6:0] credit;
+    logic [6:0] credit_next;
+    logic [6:0] link_count;
+    logic [6:0] link_count_next;
+
+    assign credit_next = credit + 7'(push) - 7'(color_return);
+    assign link_count_next = link_count + 7'(quad_valid & quad_ready) - 7'(color_return);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            credit <= '0;
+            link_count <= '0;
+            link_outstanding_zero <= 1'b1;
+            quad_out_idle <= 1'b1;
+            issue_allowed <= 1'b0;
+        end else begin
+            credit <= credit_next;
+            link_count <= link_count_next;
+            link_outstanding_zero <= link_count_next == '0;
+            quad_out_idle <= credit_next == '0;
+            issue_allowed <= ((PointerBits+2)'(fifo_count) + (PointerBits+2)'(in_flight) <= (PointerBits+2)'(FifoDepth - 2))
+                & (credit + 7'(in_flight) <= 7'(CreditLimit - 2));
+        end
+    end
+
+endmodule

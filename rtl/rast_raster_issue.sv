@@ -1,0 +1,67 @@
+// Op register: one sample-pair op a cycle from the tested quad.
+//
+// A quad with coverage in both pairs is held for a second cycle while the
+// rest of the raster stalls. Quads with no coverage leave without an op.
+module rast_raster_issue (
+    input  logic                clk,
+    input  logic                reset,
+    input  logic                issue_allowed,
+    output logic                advance,
+
+    input  logic                tested_valid,
+    input  logic [5:0]          tested_quad,
+    input  logic [15:0]         tested_tag,
+    input  logic [15:0]         tested_coverage,
+    input  logic [15:0][23:0]   tested_depth,
+    input  logic [1:0]          tested_pairs,
+
+    output logic                op_valid,
+    output logic [5:0]          op_quad,
+    output logic                op_pair,
+    output logic [7:0]          op_coverage,
+    output logic [191:0]        op_depth,
+    output logic                op_last,
+    output logic [15:0]         op_tag
+);
+
+    logic second_pair;
+    logic need;
+    logic both;
+    logic pair;
+    logic issue;
+
+    assign need = tested_valid & (tested_pairs != 2'b00);
+    assign both = tested_pairs[0] & tested_pairs[1] & ~second_pair;
+    assign pair = ~tested_pairs[0] | second_pair;
+    assign issue = need & issue_allowed;
+    assign advance = ~need | (issue_allowed & ~both);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            second_pair <= 1'b0;
+            op_valid <= 1'b0;
+        end else begin
+            op_valid <= issue;
+            if (issue & both) begin
+                second_pair <= 1'b1;
+            end else if (advance) begin
+                second_pair <= 1'b0;
+            end
+        end
+    end
+
+    // Op fields are loaded every cycle and qualified by op_valid
+    always_ff @(posedge clk) begin
+        op_quad <= tested_quad;
+        op_pair <= pair;
+        op_last <= ~both;
+        op_tag <= tested_tag;
+        for (int k = 0; k < 4; k++) begin
+            for (int j = 0; j < 2; j++) begin
+                op_coverage[2*k+j] <= tested_coverage[4*k+2*pair+j];
+                op_depth[24*(2*k+j) +: 24] <= tested_depth[4*k+2*pair+j];
+            end
+        end
+    end
+
+endmodule

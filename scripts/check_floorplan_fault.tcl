@@ -1,0 +1,22 @@
+# A faulty copy of a placed database for the floorplan check to catch:
+# depth macro 2 unmirrored and chain_out[5] moved 1 um east
+#
+#   RAST_DB=good.odb RAST_FAULT_DB=bad.odb openroad -exit scripts/check_floorplan_fault.tcl
+
+read_db $::env(RAST_DB)
+set block [ord::get_db_block]
+
+set macro [$block findInst {u_depth/g_pixel\[2\].u_sram/u_macro}]
+set location [$macro getLocation]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setLocation {*}$location
+$macro setPlacementStatus FIRM
+
+set bterm [$block findBTerm {chain_out[5]}]
+set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] + 1.0}]
+place_pin -pin_name {chain_out[5]} -layer M5 -location [list $x 0] -pin_size {0.024 0.3} -force_to_die_boundary
+
+file mkdir [file dirname $::env(RAST_FAULT_DB)]
+write_db $::env(RAST_FAULT_DB)
