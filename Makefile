@@ -96,3 +96,4 @@ check-floorplan-fault: $(STAMPS)/place.done
 place-picture: $(STAMPS)/place.done
 	RAST_DB=$(RESULTS)/3_place.odb RAST_BOXES=$(FLOW_WORK)/place_boxes.txt $(OPENROAD) flow/picture.tcl
 	klayout -zz -rd boxes=$(FLOW_WORK)/place_boxes.txt -rd image=$(FLOW_WORK)/place.png -r flow/picture.py
+include verify.mk

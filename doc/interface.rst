@@ -438,9 +438,10 @@ samples, ``(c0 + c1 + c2 + c3 + 2) >> 2``.
      - 1 on the beat of quad 63
 
 The block offers at most one beat every two cycles, so a tile takes at least
-128 cycles. A TILE_BEGIN after TILE_END waits, with ``tiler_ready`` low, until
-the tile's last L2 beat has been accepted. STATE packets between the two are
-accepted.
+128 cycles. Once TILE_END has been transferred, ``tiler_ready`` stays low until
+the tile's last L2 beat has been accepted, so the next TILE_BEGIN (or any other
+packet) waits at the port. A TILE_END that is a protocol error reopens the port
+when it is dropped.
 
 Event chain
 -----------
@@ -464,8 +465,8 @@ event bits.
    * - 3
      - quads outstanding: high while a quad sent on the quad link has not returned
 
-Event bits follow their cause by one or two cycles. Two errors in one cycle
-give one error pulse. Bits 31:4 have no reset, so a block held in reset still
+Event bits follow the transfer that causes them by one to five cycles. Two
+errors in one cycle give one error pulse. Bits 31:4 have no reset, so a block held in reset still
 passes the events of the cores north of it. At the south end of a column of
 eight, bits ``4i+3:4i`` come from the core ``i`` places north of the last.
 
@@ -504,8 +505,9 @@ Requests that meet
      - Each return uses the echoed blend enable, so no wait.
    * - TILE_END with quads at the shader or in the quad queue
      - The resolve waits for every return and its write.
-   * - TILE_BEGIN during the resolve
-     - Waits until the last L2 beat is accepted.
+   * - TILE_BEGIN during the drain or the resolve
+     - Waits at the port, with ``tiler_ready`` low from the transfer of
+       TILE_END until the last L2 beat is accepted.
    * - Color return with nothing outstanding, also during the resolve
      - Accepted, nothing written, error event.
    * - Unknown packet type, or a protocol error

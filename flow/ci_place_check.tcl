@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 }
 # Cells are not legal yet, so only the grid itself is judged here
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message] || !$message} {
+    if {[catch {check_power_grid -net $net -floorplanning} message] || $message != 1} {
         failure "$net grid is not in one piece"
     }
 }

@@ -1,7 +1,7 @@
 // Moraine-RAST top level: reset synchronizer, reset gating of the handshake
 // outputs and the wiring of the units.
 `ifndef RAST_BLEND_LANES
-`define RAST_BLEND_LANES 4
+`define RAST_BLEND_LANES 2
 `endif
 module moraine_rast #(
     parameter int BLEND_LANES = `RAST_BLEND_LANES
@@ -99,6 +99,7 @@ module moraine_rast #(
     rast_input u_input (
         .clk                      (clk),
         .reset                    (reset),
+        .scan_en                  (scan_en),
         .tiler_valid              (tiler_valid),
         .tiler_ready              (tiler_ready_register),
         .tiler_data               (tiler_data),
@@ -226,6 +227,7 @@ module moraine_rast #(
     rast_quad_out u_quad_out (
         .clk                   (clk),
         .reset                 (reset),
+        .scan_en               (scan_en),
         .op_valid              (op_valid),
         .op_last               (op_last),
         .depth_valid           (depth_valid),

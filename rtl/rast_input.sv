@@ -10,6 +10,7 @@
 module rast_input (
     input  logic               clk,
     input  logic               reset,
+    input  logic               scan_en,
 
     input  logic               tiler_valid,
     output logic               tiler_ready,
@@ -78,27 +79,61 @@ module rast_input (
     assign skid_valid_next = ~head_open & (skid_valid | accept);
     assign tiler_ready = ready_register;
 
+    // The port stops taking beats once it has taken a TILE_END, so that the
+    // next TILE_BEGIN stays outside until the tile is resolved. The port
+    // tracks two-beat triangles itself to avoid reading a plane beat as a type.
+    logic port_plane;
+    logic port_end;
+    logic closing;
+    logic closing_clear;
+    logic closing_next;
+
+    assign port_end = accept & ~port_plane & (tiler_data[3:0] == 4'd5);
+    assign closing_next = (closing | port_end) & ~closing_clear;
+
     always_ff @(posedge clk) begin
         if (reset) begin
             head_valid <= 1'b0;
             skid_valid <= 1'b0;
             ready_register <= 1'b1;
+            port_plane <= 1'b0;
+            closing <= 1'b0;
         end else begin
             if (head_open) begin
                 head_valid <= skid_valid | accept;
             end
             skid_valid <= skid_valid_next;
-            ready_register <= ~skid_valid_next;
+            ready_register <= ~skid_valid_next & ~closing_next;
+            if (accept) begin
+                port_plane <= ~port_plane & (tiler_data[3:0] == 4'd4);
+            end
+            closing <= closing_next;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (head_open) begin
-            head_data <= skid_valid ? skid_data : tiler_data[BeatBits-1:0];
-        end
-        if (ready_register) begin
-            skid_data <= tiler_data[BeatBits-1:0];
-        end
+    logic head_clk;
+    logic skid_clk;
+
+    rast_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_open | reset),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
+
+    rast_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (ready_register | reset),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+        head_data <= skid_valid ? skid_data : tiler_data[BeatBits-1:0];
+    end
+
+    always_ff @(posedge skid_clk) begin
+        skid_data <= tiler_data[BeatBits-1:0];
     end
 
     // Packet decode
@@ -140,6 +175,9 @@ module rast_input (
 
     assign head_take = head_valid & (plane_beat | refuse | triangle_take | state_take | begin_take | end_take);
 
+    // A refused TILE_END brings no resolve, so it reopens the port itself
+    assign closing_clear = resolve_done | (head_valid & is_end & refuse);
+
     // Combinational, so that this error and a stray color return reach the
     // event chain with the same delay and two errors stay two pulses.
     assign input_error = head_valid & refuse;
@@ -177,34 +215,59 @@ module rast_input (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (load_edges) begin
-            triangle_qx0 <= head_data[6:4];
-            triangle_qy0 <= head_data[9:7];
-            triangle_qx1 <= head_data[12:10];
-            triangle_qy1 <= head_data[15:13];
-            triangle_tag <= head_data[31:16];
-            for (int e = 0; e < 3; e++) begin
-                triangle_a[e] <= head_data[61*e+32 +: 17];
-                triangle_b[e] <= head_data[61*e+49 +: 17];
-                triangle_c[e] <= head_data[61*e+66 +: 27];
-            end
+    logic edge_clk;
+    logic plane_clk;
+
+    rast_clock_gate u_edge_gate (
+        .clk         (clk),
+        .enable      (load_edges | reset),
+        .test_enable (scan_en),
+        .gated_clk   (edge_clk)
+    );
+
+    rast_clock_gate u_plane_gate (
+        .clk         (clk),
+        .enable      (load_plane | reset),
+        .test_enable (scan_en),
+        .gated_clk   (plane_clk)
+    );
+
+    always_ff @(posedge edge_clk) begin
+        triangle_qx0 <= head_data[6:4];
+        triangle_qy0 <= head_data[9:7];
+        triangle_qx1 <= head_data[12:10];
+        triangle_qy1 <= head_data[15:13];
+        triangle_tag <= head_data[31:16];
+        for (int e = 0; e < 3; e++) begin
+            triangle_a[e] <= head_data[61*e+32 +: 17];
+            triangle_b[e] <= head_data[61*e+49 +: 17];
+            triangle_c[e] <= head_data[61*e+66 +: 27];
         end
-        if (load_plane) begin
-            if (plane_beat) begin
-                triangle_z0 <= head_data[39:0];
-                triangle_dzx <= head_data[71:40];
-                triangle_dzy <= head_data[103:72];
-            end else begin
-                triangle_z0 <= {8'd0, head_data[238:215], 8'd0};
-                triangle_dzx <= '0;
-                triangle_dzy <= '0;
-            end
+    end
+
+    always_ff @(posedge plane_clk) begin
+        if (plane_beat) begin
+            triangle_z0 <= head_data[39:0];
+            triangle_dzx <= head_data[71:40];
+            triangle_dzy <= head_data[103:72];
+        end else begin
+            triangle_z0 <= {8'd0, head_data[238:215], 8'd0};
+            triangle_dzx <= '0;
+            triangle_dzy <= '0;
         end
     end
 
     // STATE registers
-    always_ff @(posedge clk) begin
+    logic state_clk;
+
+    rast_clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      ((head_valid & state_take) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
         if (reset) begin
             state_depth_func <= 3'd7;
             state_depth_write <= 1'b1;
@@ -216,7 +279,7 @@ module rast_input (
             state_op_zfail <= 3'd0;
             state_op_zpass <= 3'd0;
             state_blend_enable <= 1'b0;
-        end else if (head_valid & state_take) begin
+        end else begin
             state_depth_func <= head_data[6:4];
             state_depth_write <= head_data[7];
             state_stencil_func <= head_data[10:8];
@@ -231,14 +294,21 @@ module rast_input (
     end
 
     // Tile registers
-    always_ff @(posedge clk) begin
-        if (head_valid & begin_take) begin
-            tile_x <= head_data[11:4];
-            tile_y <= head_data[19:12];
-            clear_depth <= head_data[43:20];
-            clear_stencil <= head_data[51:44];
-            clear_color <= head_data[83:52];
-        end
+    logic tile_clk;
+
+    rast_clock_gate u_tile_gate (
+        .clk         (clk),
+        .enable      ((head_valid & begin_take) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (tile_clk)
+    );
+
+    always_ff @(posedge tile_clk) begin
+        tile_x <= head_data[11:4];
+        tile_y <= head_data[19:12];
+        clear_depth <= head_data[43:20];
+        clear_stencil <= head_data[51:44];
+        clear_color <= head_data[83:52];
     end
 
     // Tile open runs from TILE_BEGIN to TILE_END as the tiler sees it. Tile

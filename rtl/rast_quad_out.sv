@@ -9,6 +9,7 @@
 module rast_quad_out (
     input  logic                clk,
     input  logic                reset,
+    input  logic                scan_en,
 
     input  logic                op_valid,
     input  logic                op_last,
@@ -79,10 +80,23 @@ module rast_quad_out (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            entry[write_pointer] <= {depth_blend, depth_tag, depth_coverage, depth_quad};
+    // One clock gate for each entry, opened by the push that writes it
+    for (genvar i = 0; i < FifoDepth; i++) begin : g_entry
+        logic entry_clk;
+        logic [38:0] data;
+
+        rast_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      ((push & (write_pointer == PointerBits'(i))) | reset),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            data <= {depth_blend, depth_tag, depth_coverage, depth_quad};
         end
+
+        assign entry[i] = data;
     end
 
     // Port register. Tile x and y are constant while any quad of the tile is
@@ -97,35 +111,76 @@ module rast_quad_out (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pop) begin
-            port <= entry[read_pointer];
-        end
+    logic port_clk;
+
+    rast_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (pop | reset),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+        port <= entry[read_pointer];
     end
 
     assign quad_data = {9'd0, port, tile_y, tile_x};
 
-    // Credit and link counts
+    // Credit and link counts. The color return and the quad handshake come
+    // late from the ports, so they only select among values computed from
+    // the count registers, zero flags included.
     logic [6:0] credit;
-    logic [6:0] credit_next;
     logic [6:0] link_count;
-    logic [6:0] link_count_next;
+    logic       transfer;
 
-    assign credit_next = credit + 7'(push) - 7'(color_return);
-    assign link_count_next = link_count + 7'(quad_valid & quad_ready) - 7'(color_return);
+    assign transfer = quad_valid & quad_ready;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             credit <= '0;
+            quad_out_idle <= 1'b1;
+        end else begin
+            case ({push, color_return})
+                2'b10: begin
+                    credit <= credit + 7'd1;
+                    quad_out_idle <= 1'b0;
+                end
+                2'b01: begin
+                    credit <= credit - 7'd1;
+                    quad_out_idle <= credit == 7'd1;
+                end
+                default: begin
+                    quad_out_idle <= credit == 7'd0;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
             link_count <= '0;
             link_outstanding_zero <= 1'b1;
-            quad_out_idle <= 1'b1;
+        end else begin
+            case ({transfer, color_return})
+                2'b10: begin
+                    link_count <= link_count + 7'd1;
+                    link_outstanding_zero <= 1'b0;
+                end
+                2'b01: begin
+                    link_count <= link_count - 7'd1;
+                    link_outstanding_zero <= link_count == 7'd1;
+                end
+                default: begin
+                    link_outstanding_zero <= link_count == 7'd0;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
             issue_allowed <= 1'b0;
         end else begin
-            credit <= credit_next;
-            link_count <= link_count_next;
-            link_outstanding_zero <= link_count_next == '0;
-            quad_out_idle <= credit_next == '0;
             issue_allowed <= ((PointerBits+2)'(fifo_count) + (PointerBits+2)'(in_flight) <= (PointerBits+2)'(FifoDepth - 2))
                 & (credit + 7'(in_flight) <= 7'(CreditLimit - 2));
         end

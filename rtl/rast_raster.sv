@@ -154,7 +154,7 @@ module rast_raster (
     logic [5:0]             tested_quad;
     logic [15:0]            tested_tag;
     logic [15:0]            tested_coverage;
-    logic [15:0][23:0]      tested_depth;
+    logic [15:0][33:0]      tested_depth;
     logic [1:0]             tested_pairs;
 
     rast_raster_sample u_sample (

@@ -1,7 +1,9 @@
 // Op register: one sample-pair op a cycle from the tested quad.
 //
 // A quad with coverage in both pairs is held for a second cycle while the
-// rest of the raster stalls. Quads with no coverage leave without an op.
+// rest of the raster stalls. Quads with no coverage leave without an op. The
+// depth of each selected sample is clamped here: (Z0 + DZX X + DZY Y) >>> 8
+// arrives as bits 41:8 of the sum and leaves limited to 0 and 2^24 - 1.
 module rast_raster_issue (
     input  logic                clk,
     input  logic                reset,
@@ -12,7 +14,7 @@ module rast_raster_issue (
     input  logic [5:0]          tested_quad,
     input  logic [15:0]         tested_tag,
     input  logic [15:0]         tested_coverage,
-    input  logic [15:0][23:0]   tested_depth,
+    input  logic [15:0][33:0]   tested_depth,
     input  logic [1:0]          tested_pairs,
 
     output logic                op_valid,
@@ -23,6 +25,16 @@ module rast_raster_issue (
     output logic                op_last,
     output logic [15:0]         op_tag
 );
+
+    function automatic logic [23:0] clamp(input logic [33:0] z);
+        if (z[33]) begin
+            return '0;
+        end else if (z[32:24] != '0) begin
+            return '1;
+        end else begin
+            return z[23:0];
+        end
+    endfunction
 
     logic second_pair;
     logic need;
@@ -59,7 +71,7 @@ module rast_raster_issue (
         for (int k = 0; k < 4; k++) begin
             for (int j = 0; j < 2; j++) begin
                 op_coverage[2*k+j] <= tested_coverage[4*k+2*pair+j];
-                op_depth[24*(2*k+j) +: 24] <= tested_depth[4*k+2*pair+j];
+                op_depth[24*(2*k+j) +: 24] <= clamp(tested_depth[4*k+2*pair+j]);
             end
         end
     end

@@ -31,7 +31,7 @@ module rast_raster_sample (
     output logic [5:0]          tested_quad,
     output logic [15:0]         tested_tag,
     output logic [15:0]         tested_coverage,
-    output logic [15:0][23:0]   tested_depth,
+    output logic [15:0][33:0]   tested_depth,
     output logic [1:0]          tested_pairs
 );
 
@@ -98,9 +98,10 @@ module rast_raster_sample (
         dzxy <= walk_dzxy;
     end
 
-    // Stage two: edge signs and clamped depth
+    // Stage two: edge signs and depth sums. The clamp is left to the op
+    // register, which handles eight samples instead of sixteen.
     logic [15:0]        coverage;
-    logic [15:0][23:0]  depth;
+    logic [15:0][33:0]  depth;
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -136,16 +137,8 @@ module rast_raster_sample (
                     covered = covered & ~value[27];
                 end
                 coverage[4*k+s] = covered;
-
-                // (Z0 + DZX X + DZY Y) >>> 8, clamped to 0 and 2^24 - 1
                 z = row_depth[s] + depth_offset;
-                if (z[41]) begin
-                    depth[4*k+s] = '0;
-                end else if (z[40:32] != '0) begin
-                    depth[4*k+s] = '1;
-                end else begin
-                    depth[4*k+s] = z[31:8];
-                end
+                depth[4*k+s] = z[41:8];
             end
         end
     end

@@ -37,11 +37,11 @@ scheme = "synchroniser"
 from = ["rst_n"]
 reason = "rst_n is asynchronous to clk and enters the two-stage reset synchronizer"
 
-# Other legal lane counts
+# The other legal lane counts, 4 and 8
 [[extra_bench]]
 top = "moraine_rast_tb"
 files = ["model/rast_model.sv", "tb/moraine_rast_tb.sv"]
-defines = ["RAST_BLEND_LANES=2"]
+defines = ["RAST_BLEND_LANES=4"]
 plusargs = ["+test=blend_order"]
 
 [[extra_bench]]

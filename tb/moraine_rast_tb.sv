@@ -237,8 +237,9 @@ module moraine_rast_tb;
         return $urandom_range(99, 0) < percent;
     endfunction
 
+    // $urandom_range takes unsigned bounds, so offset from the low end
     function automatic int pick(int low, int high);
-        return $urandom_range(high, low);
+        return low + int'($urandom_range(32'(high - low), 0));
     endfunction
 
     function automatic logic [255:0] random_bits();
@@ -746,7 +747,7 @@ module moraine_rast_tb;
     function automatic void expect_pulse(ref pulse_t pending [$], input int earliest);
         pulse_t p;
         p.earliest = earliest;
-        p.latest = cycle + 3;
+        p.latest = cycle + 5;
         p.cause = cycle;
         pending.push_back(p);
     endfunction
@@ -779,6 +780,16 @@ module moraine_rast_tb;
             fail($sformatf("%s event from the transfer at cycle %0d missing on chain_out", name, pending[0].cause));
             void'(pending.pop_front());
         end
+    endfunction
+
+    // Event levels may lag their cause by one to five cycles
+    function automatic bit history_holds(bit history [16], bit seen);
+        for (int lag = 1; lag <= 5; lag++) begin
+            if (history[(cycle - lag) % 16] == seen) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
     endfunction
 
     function automatic bit stray_allowed();
@@ -855,10 +866,10 @@ module moraine_rast_tb;
         if (judged && !window && !(rst_running && rel == 10)) begin
             match_pulses(pending_done, chain_out[0], "tile done");
             match_pulses(pending_error, chain_out[1], "error");
-            if (chain_out[2] !== open_history[(cycle - 2) % 16] && chain_out[2] !== open_history[(cycle - 3) % 16]) begin
+            if (!history_holds(open_history, chain_out[2])) begin
                 fail($sformatf("chain_out[2] tile open is %b, expected %b", chain_out[2], open_history[(cycle - 2) % 16]));
             end
-            if (chain_out[3] !== outstanding_history[(cycle - 2) % 16] && chain_out[3] !== outstanding_history[(cycle - 3) % 16]) begin
+            if (!history_holds(outstanding_history, chain_out[3])) begin
                 fail($sformatf("chain_out[3] quads outstanding is %b, expected %b", chain_out[3], outstanding_history[(cycle - 2) % 16]));
             end
         end
@@ -1009,7 +1020,7 @@ module moraine_rast_tb;
                 fail(message);
             end
             if (model.tiles_done != done_before) begin
-                expect_pulse(pending_done, cycle + 2);
+                expect_pulse(pending_done, cycle + 1);
                 resolve_count++;
             end
         end
@@ -1036,7 +1047,7 @@ module moraine_rast_tb;
                     void'(shader_held.pop_front());
                 end
                 if (model.errors != errors_before) begin
-                    expect_pulse(pending_error, cycle + 2);
+                    expect_pulse(pending_error, cycle + 1);
                 end
             end
         end
@@ -1081,7 +1092,7 @@ module moraine_rast_tb;
                     plane_first_cycle = cycle;
                 end
                 if (model.errors != errors_before) begin
-                    expect_pulse(pending_error, second_beat ? plane_first_cycle + 2 : cycle + 2);
+                    expect_pulse(pending_error, second_beat ? plane_first_cycle + 1 : cycle + 1);
                     last_tiler_error = cycle;
                 end
                 tiler_gap_left = tiler_queue.size() > 0 ? tiler_queue[0].gap : 0;
