@@ -72,12 +72,12 @@ place: $(STAMPS)/place.done
 
 # Through global placement, for CI: the SDC in every mode, macros, supplies
 ci-place: $(STAMPS)/global_place.done
-	@for mode in flow func shift capture; do \
+	@failed=0; for mode in flow func shift capture; do \
 		RAST_DB=$(RESULTS)/3_3_place_gp.odb RAST_CHECK_MODE=$$mode RUN_LOG_NAME_STEM=ci_place_$$mode \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_place_check.tcl > $(FLOW_WORK)/ci_place_$$mode.log 2>&1; \
 		grep -E '^(FAIL|ci_place_check)' $(FLOW_WORK)/ci_place_$$mode.log || echo "ci_place_check ($$mode) did not finish"; \
-		grep -q 'ci_place_check .*: clean' $(FLOW_WORK)/ci_place_$$mode.log || exit 1; \
-	done
+		grep -q 'ci_place_check .*: clean' $(FLOW_WORK)/ci_place_$$mode.log || failed=1; \
+	done; exit $$failed
 
 check-floorplan: $(STAMPS)/place.done
 	RAST_DB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -26,7 +26,7 @@ covering test or run exists and passes.
      - Per sample: youngest covering in-flight result, else the clear value
        where the registered flag is clear, else the read data (specification,
        Depth update path).
-     - open: bench run ``overlap``
+     - bench run ``overlap``
    * - 2
      - high
      - The resolve could start while the tile's last quad still waited for
@@ -35,7 +35,7 @@ covering test or run exists and passes.
      - Quads are counted when they enter the quad FIFO. The resolve waits for
        an empty FIFO and port register, every counted quad returned and the
        blend pipeline drained.
-     - open: bench run ``drain``
+     - bench run ``drain``
    * - 3
      - high
      - Quads outstanding at the shader had no bound, so a count sized for one
@@ -43,14 +43,14 @@ covering test or run exists and passes.
        the next TILE_END.
      - Credit limit of 64 quads. A stray return is accepted, writes nothing
        and raises the error event.
-     - open: bench run ``credit``
+     - open: bench run ``credit`` fails (issue stops at 63 quads, the bench expects 64)
    * - 4
      - high
      - Registered ready and valid outputs stayed high on the edge at which
        reset took effect, so a beat was accepted and lost.
      - Synchronous assertion and release of the synchronized reset, which
        gates the four handshake outputs after their registers.
-     - open: bench run ``reset``
+     - bench run ``reset``
    * - 5
      - high
      - The depth pipeline had no place to stop for ``quad_ready``. Freezing it
@@ -58,7 +58,7 @@ covering test or run exists and passes.
        port.
      - A FIFO after the depth result. Issue stops on FIFO credit, and cycles
        1 to 3 never stall.
-     - open: bench run ``stalls``
+     - bench run ``stalls``
    * - 6
      - high
      - A first-touch clear fill of the color macros took the color write port
@@ -66,7 +66,7 @@ covering test or run exists and passes.
        (320 cycles at a queue of 16).
      - No clear fill. One flag per word, 512 depth and 512 color, and the
        blend unit writes the whole word on its first write.
-     - open: bench run ``workload`` (``depth_tile_cycles`` of 128)
+     - bench run ``workload`` (``depth_tile_cycles`` of 128)
    * - 7
      - high
      - The macros need 50 ps of hold on all 1,152 inputs at every corner,
@@ -81,20 +81,20 @@ covering test or run exists and passes.
        word.
      - The hazard window is counted in cycles from a read to the landed write
        of the same word, whatever lies between.
-     - open: bench run ``blend_order`` at 2, 4 and 8 lanes
+     - bench run ``blend_order`` at 2 lanes, and the extra benches at 4 and 8
    * - 9
      - medium
      - Choosing ``BLEND_LANES`` nearest 50,000 cells picked 5, which needs the
        same 4 cycles a quad as 4 lanes.
      - Legal values are 2, 4 and 8, and any other stops elaboration.
-     - open: elaboration at 3, 5, 6 and 7 fails
+     - open: no committed elaboration test yet
    * - 10
      - medium
      - The echo in ``color_data[159:128]`` had to carry a screen position,
        blend enable and write mask, 39 bits in 32.
      - ``quad_data`` carries the tile position. The echo carries only quad,
        blend enable and write mask (23 bits).
-     - open: bench run ``random`` (round trip at tile 255, 255, quad 63)
+     - bench run ``random`` (round trip at tile 255, 255, quad 63)
    * - 11
      - medium
      - Resetting one instance cleared its chain register, so events from the

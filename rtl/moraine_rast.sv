@@ -93,7 +93,6 @@ module moraine_rast #(
     logic               tiler_ready_register;
     logic               raster_idle;
     logic               depth_idle;
-    logic               resolve_busy;
     logic               resolve_done;
 
     rast_input u_input (
@@ -118,7 +117,6 @@ module moraine_rast #(
         .triangle_dzy             (triangle_dzy),
         .raster_idle              (raster_idle),
         .depth_idle               (depth_idle),
-        .resolve_busy             (resolve_busy),
         .resolve_done             (resolve_done),
         .state_depth_func         (state_depth_func),
         .state_depth_write        (state_depth_write),
@@ -298,7 +296,11 @@ module moraine_rast #(
         .l2_addr              (l2_addr),
         .l2_last              (l2_last),
         .resolve_done         (resolve_done),
-        .resolve_busy         (resolve_busy)
+        // The tiler port is held closed until resolve_done, so nothing
+        // needs the busy level
+        /* verilator lint_off PINCONNECTEMPTY */
+        .resolve_busy         ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     rast_tile_ctrl u_tile_ctrl (

@@ -35,7 +35,6 @@ module rast_input (
 
     input  logic               raster_idle,
     input  logic               depth_idle,
-    input  logic               resolve_busy,
     input  logic               resolve_done,
 
     output logic [2:0]         state_depth_func,
@@ -170,7 +169,9 @@ module rast_input (
     // reloaded in the cycle in which the raster lets go of it
     assign triangle_take = is_triangle & tile_open & (~triangle_valid | triangle_ready);
     assign state_take = is_state & ~triangle_valid & raster_idle & depth_idle;
-    assign begin_take = is_begin & ~tile_open & ~tile_active & ~resolve_busy;
+    // The port stays closed from TILE_END to the end of the resolve, so a
+    // TILE_BEGIN that reaches the decode never waits for the previous tile
+    assign begin_take = is_begin & ~tile_open;
     assign end_take = is_end & tile_open & ~triangle_valid;
 
     assign head_take = head_valid & (plane_beat | refuse | triangle_take | state_take | begin_take | end_take);
