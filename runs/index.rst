@@ -59,3 +59,13 @@ so they are estimates.
      -
      - 63,154
      - :doc:`s1_cell_count`
+   * - P2
+     - 2 lanes, commit 4a64dd6, clean checkout through ``make ci``
+     - detailed placement and repair
+     - +2.7
+     - 0
+     - -11.6 (before hold repair)
+     - not run
+     - not run
+     - 62,176
+     - :doc:`p2_placement`

@@ -9,7 +9,7 @@ into the tile and resolves the tile to L2. The clock is 1.06 GHz (943 ps) at
 SS, 0.63 V, 100 C. The sample buffer lives in eight 128 x 64 register-file
 macros, with one flag flip-flop per word so that a new tile needs no clear.
 
-<img src="runs/place_p1.png" width="220" alt="Placement of run P1: west column, depth wall, center, color wall">
+<img src="runs/place_p2.png" width="220" alt="Placement of run P2: west column, depth wall, center, color wall">
 
 The block is not signed off. It has reached placement at 943 ps. Clock tree,
 routing and GDS are not built yet.
@@ -18,20 +18,20 @@ routing and GDS are not built yet.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS with OCV | setup WNS +16.1 ps after placement, ideal clocks | P1 |
-| Hold (FF) | no violation | -11.1 ps before hold repair | P1 |
-| Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) | bench, commit of this README |
-| Cells | about 50,000, at most 100,000 | 63,154 at 2 lanes (71,345 at 4) | S2, S1 |
-| SLVT share | 32% or less | 23.1% after placement (4 lanes) | P1 |
-| Outline | 1.5 x width, 56% fill | 1.5002, sized at 56% in the flow | P1 |
+| Clock | 943 ps at SS with OCV | setup WNS +2.7 ps, TNS 0 after placement, ideal clocks | P2 |
+| Hold (FF) | no violation | -11.6 ps before hold repair | P2 |
+| Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) | bench in P2 |
+| Cells | about 50,000, at most 100,000 | 62,176 placed at 2 lanes (71,345 synthesized at 4) | P2, S1 |
+| SLVT share | 32% or less | 21.5% after placement | P2 |
+| Outline | 1.5 x width, 56% fill | die 116.64 x 173.88 um, core 114.48 x 171.72 um (1.5000) at 56% | P2 |
 | Clock insertion and skew | 350 ps, 80 ps | not built | |
 | Static IR drop | 2% per rail | not analyzed | |
 | Port models within 10 ps | every port path | not built | |
-| Column of eight | chain connects by abutment | pin offsets placed equal, column not simulated | |
+| Column of eight | chain connects by abutment | chain pins checked at equal x, column not simulated | P2 |
 
-Runs are recorded in [runs/index.rst](runs/index.rst). P1 ran on the RTL
-between commits 2160560 and 257c952 (4 blend lanes, before the tiler port
-change), S2 on commit 257c952.
+Runs are recorded in [runs/index.rst](runs/index.rst). P2 is `make ci` on a
+clean checkout of commit 4a64dd6 (2 blend lanes), 18 minutes 25 seconds. The
+outline is not frozen yet.
 
 ## What is closed and what is open
 
