@@ -1141,7 +1141,7 @@ module moraine_rast_tb;
     end
 
     // ------------------------------------------------------------------
-    // Scenario helpers, run at the rising edge so they never race the
+    // Scenario steps, run at the rising edge so they never race the
     // falling-edge driver
 
     task automatic wait_cycles(int count);
