@@ -44,7 +44,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 5,
   "plusargs": [
    "+test=workload",
    "+test=overlap",
@@ -56,7 +56,8 @@
    "+test=div255",
    "+test=state",
    "+test=errors",
-   "+test=random"
+   "+test=random",
+   "+test=random +seed=7"
   ]
  },
  "spec": "doc/interface.rst",

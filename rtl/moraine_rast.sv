@@ -147,6 +147,7 @@ module moraine_rast #(
     logic [7:0]         op_coverage;
     logic [191:0]       op_depth;
     logic               op_last;
+    logic               issue_last;
     logic [15:0]        op_tag;
 
     rast_raster u_raster (
@@ -173,6 +174,7 @@ module moraine_rast #(
         .op_coverage    (op_coverage),
         .op_depth       (op_depth),
         .op_last        (op_last),
+        .issue_last     (issue_last),
         .op_tag         (op_tag),
         .raster_idle    (raster_idle)
     );
@@ -226,6 +228,7 @@ module moraine_rast #(
         .clk                   (clk),
         .reset                 (reset),
         .scan_en               (scan_en),
+        .issue_last            (issue_last),
         .op_valid              (op_valid),
         .op_last               (op_last),
         .depth_valid           (depth_valid),

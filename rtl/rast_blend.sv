@@ -90,7 +90,16 @@ module rast_blend #(
     assign load = accept & ~link_outstanding_zero;
     assign color_ready = skid_empty;
     assign color_return = load;
-    assign color_stray = accept & link_outstanding_zero;
+
+    // Registered, like the input port's error, so that two errors accepted
+    // in one cycle give one pulse
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            color_stray <= 1'b0;
+        end else begin
+            color_stray <= accept & link_outstanding_zero;
+        end
+    end
 
     assign issue = port_valid & ~hazard;
     assign last_step = port_step == STEP_BITS'(STEPS - 1);

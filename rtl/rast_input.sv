@@ -87,7 +87,22 @@ module rast_input (
     logic closing_clear;
     logic closing_next;
 
-    assign port_end = accept & ~port_plane & (tiler_data[3:0] == 4'd5);
+    // The port also follows the tile open state in packet order, so that a
+    // refused packet raises its error when it is accepted, even while an
+    // earlier triangle still waits for the raster.
+    logic [3:0] port_type;
+    logic port_open;
+    logic port_begin;
+    logic port_refuse;
+
+    assign port_type = tiler_data[3:0];
+    assign port_begin = accept & ~port_plane & (port_type == 4'd1) & ~port_open;
+    assign port_end = accept & ~port_plane & (port_type == 4'd5) & port_open;
+    assign port_refuse = accept & ~port_plane
+        & ((port_type == 4'd0)
+        | (port_type > 4'd5)
+        | (((port_type == 4'd3) | (port_type == 4'd4) | (port_type == 4'd5)) & ~port_open)
+        | ((port_type == 4'd1) & port_open));
     assign closing_next = (closing | port_end) & ~closing_clear;
 
     always_ff @(posedge clk) begin
@@ -96,7 +111,9 @@ module rast_input (
             skid_valid <= 1'b0;
             ready_register <= 1'b1;
             port_plane <= 1'b0;
+            port_open <= 1'b0;
             closing <= 1'b0;
+            input_error <= 1'b0;
         end else begin
             if (head_open) begin
                 head_valid <= skid_valid | accept;
@@ -106,7 +123,13 @@ module rast_input (
             if (accept) begin
                 port_plane <= ~port_plane & (tiler_data[3:0] == 4'd4);
             end
+            if (port_begin) begin
+                port_open <= 1'b1;
+            end else if (port_end) begin
+                port_open <= 1'b0;
+            end
             closing <= closing_next;
+            input_error <= port_refuse;
         end
     end
 
@@ -176,12 +199,7 @@ module rast_input (
 
     assign head_take = head_valid & (plane_beat | refuse | triangle_take | state_take | begin_take | end_take);
 
-    // A refused TILE_END brings no resolve, so it reopens the port itself
-    assign closing_clear = resolve_done | (head_valid & is_end & refuse);
-
-    // Combinational, so that this error and a stray color return reach the
-    // event chain with the same delay and two errors stay two pulses.
-    assign input_error = head_valid & refuse;
+    assign closing_clear = resolve_done;
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -4,13 +4,15 @@
 // counted against the 64-quad credit until its color returns. The raster may
 // issue while the FIFO has room for every quad that could still leave the
 // depth pipeline and the credit can cover them. issue_allowed is a register,
-// so it also leaves room for the op being issued while it is computed and the
-// next one.
+// so the credit check counts the quad being issued in this cycle as well and
+// leaves room for one more, which the next cycle may issue. A quad leaves the
+// in-flight count in the cycle its push reaches the credit.
 module rast_quad_out (
     input  logic                clk,
     input  logic                reset,
     input  logic                scan_en,
 
+    input  logic                issue_last,
     input  logic                op_valid,
     input  logic                op_last,
 
@@ -182,7 +184,7 @@ module rast_quad_out (
             issue_allowed <= 1'b0;
         end else begin
             issue_allowed <= ((PointerBits+2)'(fifo_count) + (PointerBits+2)'(in_flight) <= (PointerBits+2)'(FifoDepth - 2))
-                & (credit + 7'(in_flight) <= 7'(CreditLimit - 2));
+                & (credit + 7'(in_flight) + 7'(issue_last) <= 7'(CreditLimit - 1));
         end
     end
 

@@ -30,6 +30,7 @@ module rast_raster (
     output logic [7:0]          op_coverage,
     output logic [191:0]        op_depth,
     output logic                op_last,
+    output logic                issue_last,
     output logic [15:0]         op_tag,
 
     output logic                raster_idle
@@ -191,6 +192,7 @@ module rast_raster (
         .reset              (reset),
         .issue_allowed      (issue_allowed),
         .advance            (advance),
+        .issue_last         (issue_last),
         .tested_valid       (tested_valid),
         .tested_quad        (tested_quad),
         .tested_tag         (tested_tag),

@@ -9,6 +9,7 @@ module rast_raster_issue (
     input  logic                reset,
     input  logic                issue_allowed,
     output logic                advance,
+    output logic                issue_last,
 
     input  logic                tested_valid,
     input  logic [5:0]          tested_quad,
@@ -47,6 +48,7 @@ module rast_raster_issue (
     assign pair = ~tested_pairs[0] | second_pair;
     assign issue = need & issue_allowed;
     assign advance = ~need | (issue_allowed & ~both);
+    assign issue_last = issue & ~both;
 
     always_ff @(posedge clk) begin
         if (reset) begin

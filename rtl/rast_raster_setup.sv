@@ -1,9 +1,10 @@
 // Triangle setup: the per-sample edge and depth constants and the edge and
 // depth values at the first quad of the bounding box.
 //
-// Every result is an accumulator that takes three passes over the held
-// descriptor, adding at most two shifted terms a pass, so a pass is one
-// carry-save level and one carry-propagate add. The first pass may start in
+// Every result is an accumulator that takes three passes, adding at most two
+// shifted terms a pass, so a pass is one carry-save level and one
+// carry-propagate add. The first pass reads the descriptor, the later ones
+// read the local copies, which keeps the long wires out of the accumulations. The first pass may start in
 // the cycle in which the walk takes the previous result, so a triangle can be
 // set up every three cycles. The top-left rule is folded into the sample
 // constants as a bias of -1 on edges that are neither top nor left, so the
@@ -84,7 +85,8 @@ module rast_raster_setup (
         .gated_clk   (setup_clk)
     );
 
-    // Copies for the walk, reloaded from the held descriptor in every pass
+    // Copies for the walk and the later passes, loaded in every pass from the
+    // descriptor, which is held until the third pass
     always_ff @(posedge setup_clk) begin
         setup_qx0 <= triangle_qx0;
         setup_qy0 <= triangle_qy0;
@@ -114,8 +116,9 @@ module rast_raster_setup (
             logic top_left;
             logic bias;
             a = 22'(signed'(triangle_a[e]));
-            b = 22'(signed'(triangle_b[e]));
-            top_left = (~a[21] & (a != '0)) | ((a == '0) & ~b[21] & (b != '0));
+            b = 22'(signed'(setup_b[e]));
+            top_left = (~setup_a[e][16] & (setup_a[e] != '0))
+                | ((setup_a[e] == '0) & ~setup_b[e][16] & (setup_b[e] != '0));
             bias = ~top_left;
             if (second_pass) begin
                 edge_sample_next[e][0] = setup_edge_sample[e][0] + (b << 1);
@@ -142,7 +145,7 @@ module rast_raster_setup (
         logic [36:0] x;
         logic [36:0] y;
         x = 37'(signed'(triangle_dzx));
-        y = 37'(signed'(triangle_dzy));
+        y = 37'(signed'(setup_dzy));
         if (second_pass) begin
             depth_sample_next[0] = setup_depth_sample[0] + (y << 1);
             depth_sample_next[1] = setup_depth_sample[1] + (y << 2) + (y << 1);
@@ -166,17 +169,19 @@ module rast_raster_setup (
     always_comb begin
         for (int e = 0; e < 3; e++) begin
             logic [27:0] a;
+            logic [27:0] a_copy;
             logic [27:0] b;
             a = 28'(signed'(triangle_a[e]));
-            b = 28'(signed'(triangle_b[e]));
+            a_copy = 28'(signed'(setup_a[e]));
+            b = 28'(signed'(setup_b[e]));
             if (second_pass) begin
                 edge_start_next[e] = setup_edge_start[e]
-                    + (triangle_qx0[2] ? a << 7 : '0)
-                    + (triangle_qy0[0] ? b << 5 : '0);
+                    + (setup_qx0[2] ? a_copy << 7 : '0)
+                    + (setup_qy0[0] ? b << 5 : '0);
             end else if (third_pass) begin
                 edge_start_next[e] = setup_edge_start[e]
-                    + (triangle_qy0[1] ? b << 6 : '0)
-                    + (triangle_qy0[2] ? b << 7 : '0);
+                    + (setup_qy0[1] ? b << 6 : '0)
+                    + (setup_qy0[2] ? b << 7 : '0);
             end else begin
                 edge_start_next[e] = 28'(signed'(triangle_c[e]))
                     + (triangle_qx0[0] ? a << 5 : '0)
@@ -187,17 +192,19 @@ module rast_raster_setup (
 
     always_comb begin
         logic [41:0] x;
+        logic [41:0] x_copy;
         logic [41:0] y;
         x = 42'(signed'(triangle_dzx));
-        y = 42'(signed'(triangle_dzy));
+        x_copy = 42'(signed'(setup_dzx));
+        y = 42'(signed'(setup_dzy));
         if (second_pass) begin
             depth_start_next = setup_depth_start
-                + (triangle_qx0[2] ? x << 7 : '0)
-                + (triangle_qy0[0] ? y << 5 : '0);
+                + (setup_qx0[2] ? x_copy << 7 : '0)
+                + (setup_qy0[0] ? y << 5 : '0);
         end else if (third_pass) begin
             depth_start_next = setup_depth_start
-                + (triangle_qy0[1] ? y << 6 : '0)
-                + (triangle_qy0[2] ? y << 7 : '0);
+                + (setup_qy0[1] ? y << 6 : '0)
+                + (setup_qy0[2] ? y << 7 : '0);
         end else begin
             depth_start_next = 42'(signed'(triangle_z0))
                 + (triangle_qx0[0] ? x << 5 : '0)

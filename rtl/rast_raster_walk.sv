@@ -110,15 +110,17 @@ module rast_raster_walk (
         .gated_clk   (position_clk)
     );
 
-    logic [2:0][27:0] column_sum;
-    logic [2:0][27:0] row_sum;
+    // The edges share one adder between the row start plus 32 B and the
+    // value plus 32 A. The depth is wider, so both of its sums are formed and
+    // the row end only selects the result.
+    logic [2:0][27:0] edge_sum;
     logic [41:0] depth_column_sum;
     logic [41:0] depth_row_sum;
 
     always_comb begin
         for (int e = 0; e < 3; e++) begin
-            column_sum[e] = walk_edge[e] + (28'(signed'(walk_a[e])) << 5);
-            row_sum[e] = row_edge[e] + (28'(signed'(walk_b[e])) << 5);
+            edge_sum[e] = (row_end ? row_edge[e] : walk_edge[e])
+                + (28'(signed'(row_end ? walk_b[e] : walk_a[e])) << 5);
         end
         depth_column_sum = walk_depth + (42'(signed'(walk_dzx)) << 5);
         depth_row_sum = row_depth + (42'(signed'(walk_dzy)) << 5);
@@ -154,12 +156,12 @@ module rast_raster_walk (
             walk_depth <= setup_depth_start;
             row_depth <= setup_depth_start;
         end else if (row_end) begin
-            walk_edge <= row_sum;
-            row_edge <= row_sum;
+            walk_edge <= edge_sum;
+            row_edge <= edge_sum;
             walk_depth <= depth_row_sum;
             row_depth <= depth_row_sum;
         end else begin
-            walk_edge <= column_sum;
+            walk_edge <= edge_sum;
             walk_depth <= depth_column_sum;
         end
     end

@@ -1,8 +1,4 @@
-# Floorplan, pin and scan targets of a placed Moraine-RAST database
-#
-#   RAST_DB=build/flow/.../3_place.odb openroad -exit scripts/check_floorplan.tcl
-#
-# Prints one line for each violation and exits with 1 if there is any.
+# Floorplan, pin and scan targets of a placed database (RAST_DB); exit 1 on any violation
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 

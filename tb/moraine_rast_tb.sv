@@ -1,55 +1,10 @@
 // Self-checking top-level testbench of moraine_rast
-module moraine_rast_tb;
+
+// Stimulus for the testbench. The generators are class methods so that the
+// simulator compiles each of them once instead of expanding it at every call.
+package rast_bench_pkg;
 
     import rast_model_pkg::*;
-
-    logic         clk;
-    logic         rst_n;
-    logic         tiler_valid;
-    logic         tiler_ready;
-    logic [255:0] tiler_data;
-    logic         quad_valid;
-    logic         quad_ready;
-    logic [63:0]  quad_data;
-    logic         color_valid;
-    logic         color_ready;
-    logic [159:0] color_data;
-    logic         l2_valid;
-    logic         l2_ready;
-    logic [127:0] l2_data;
-    logic [21:0]  l2_addr;
-    logic         l2_last;
-    logic [31:0]  chain_in;
-    logic [31:0]  chain_out;
-    logic         test_mode;
-    logic         scan_en;
-    logic [15:0]  scan_in;
-    logic [15:0]  scan_out;
-
-    moraine_rast dut (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .tiler_valid (tiler_valid),
-        .tiler_ready (tiler_ready),
-        .tiler_data  (tiler_data),
-        .quad_valid  (quad_valid),
-        .quad_ready  (quad_ready),
-        .quad_data   (quad_data),
-        .color_valid (color_valid),
-        .color_ready (color_ready),
-        .color_data  (color_data),
-        .l2_valid    (l2_valid),
-        .l2_ready    (l2_ready),
-        .l2_data     (l2_data),
-        .l2_addr     (l2_addr),
-        .l2_last     (l2_last),
-        .chain_in    (chain_in),
-        .chain_out   (chain_out),
-        .test_mode   (test_mode),
-        .scan_en     (scan_en),
-        .scan_in     (scan_in),
-        .scan_out    (scan_out)
-    );
 
     localparam int TILER = 0;
     localparam int QUAD = 1;
@@ -133,7 +88,645 @@ module moraine_rast_tb;
         int cause;
     } pulse_t;
 
-    rast_model model;
+    class rast_stimulus;
+
+        tiler_item_t tiler_queue [$];
+        int          color_mode;
+        int          mask_mode;
+        int          tag_next;
+        int          tile_x_now;
+        int          tile_y_now;
+        int          depth_center;
+
+        function new();
+            color_mode = COLORS_RANDOM;
+            mask_mode = MASK_FULL;
+            tag_next = 1;
+            tile_x_now = 0;
+            tile_y_now = 0;
+            depth_center = 1 << 23;
+        endfunction
+
+        function bit chance(int percent);
+            return $urandom_range(99, 0) < percent;
+        endfunction
+
+        // $urandom_range takes unsigned bounds, so offset from the low end
+        function int pick(int low, int high);
+            return low + int'($urandom_range(32'(high - low), 0));
+        endfunction
+
+        function logic [255:0] random_bits();
+            logic [255:0] bits;
+            for (int i = 0; i < 8; i++) begin
+                bits[32 * i +: 32] = $urandom;
+            end
+            return bits;
+        endfunction
+
+        // ------------------------------------------------------------------
+        // Packets
+
+        function state_t default_state();
+            state_t s;
+            s.depth_func = ALWAYS;
+            s.depth_write = 1'b1;
+            s.stencil_func = ALWAYS;
+            s.stencil_ref = 8'h00;
+            s.read_mask = 8'hFF;
+            s.write_mask = 8'hFF;
+            s.sfail = KEEP;
+            s.zfail = KEEP;
+            s.zpass = KEEP;
+            s.blend = 1'b0;
+            return s;
+        endfunction
+
+        function logic [255:0] beat_tile_begin(int x, int y, bit [23:0] clear_depth, bit [7:0] clear_stencil, bit [31:0] clear_color);
+            logic [255:0] beat;
+            beat = random_bits();
+            beat[3:0] = 4'd1;
+            beat[11:4] = 8'(x);
+            beat[19:12] = 8'(y);
+            beat[43:20] = clear_depth;
+            beat[51:44] = clear_stencil;
+            beat[83:52] = clear_color;
+            return beat;
+        endfunction
+
+        function logic [255:0] beat_state(state_t s);
+            logic [255:0] beat;
+            beat = random_bits();
+            beat[3:0] = 4'd2;
+            beat[6:4] = s.depth_func;
+            beat[7] = s.depth_write;
+            beat[10:8] = s.stencil_func;
+            beat[18:11] = s.stencil_ref;
+            beat[26:19] = s.read_mask;
+            beat[34:27] = s.write_mask;
+            beat[37:35] = s.sfail;
+            beat[40:38] = s.zfail;
+            beat[43:41] = s.zpass;
+            beat[44] = s.blend;
+            return beat;
+        endfunction
+
+        function logic [255:0] beat_triangle(triangle_t t);
+            logic [255:0] beat;
+            beat = random_bits();
+            beat[3:0] = t.plane ? 4'd4 : 4'd3;
+            beat[6:4] = 3'(t.qx0);
+            beat[9:7] = 3'(t.qy0);
+            beat[12:10] = 3'(t.qx1);
+            beat[15:13] = 3'(t.qy1);
+            beat[31:16] = t.tag;
+            for (int i = 0; i < 3; i++) begin
+                beat[61 * i + 32 +: 17] = 17'(t.a[i]);
+                beat[61 * i + 49 +: 17] = 17'(t.b[i]);
+                beat[61 * i + 66 +: 27] = 27'(t.c[i]);
+            end
+            if (!t.plane) begin
+                beat[238:215] = t.z;
+            end
+            return beat;
+        endfunction
+
+        function logic [255:0] beat_plane(triangle_t t);
+            logic [255:0] beat;
+            beat = random_bits();
+            beat[39:0] = 40'(t.z0);
+            beat[71:40] = 32'(t.dzx);
+            beat[103:72] = 32'(t.dzy);
+            return beat;
+        endfunction
+
+        function logic [255:0] beat_tile_end();
+            logic [255:0] beat;
+            beat = random_bits();
+            beat[3:0] = 4'd5;
+            return beat;
+        endfunction
+
+        function void push(logic [255:0] data, int gap = 0);
+            tiler_item_t item;
+            item.data = data;
+            item.gap = gap;
+            tiler_queue.push_back(item);
+        endfunction
+
+        function void push_tile_begin(int x, int y, bit [23:0] clear_depth, bit [7:0] clear_stencil, bit [31:0] clear_color, int gap = 0);
+            tile_x_now = x;
+            tile_y_now = y;
+            push(beat_tile_begin(x, y, clear_depth, clear_stencil, clear_color), gap);
+        endfunction
+
+        function void push_state(state_t s, int gap = 0);
+            push(beat_state(s), gap);
+        endfunction
+
+        function void push_triangle(triangle_t t, int gap = 0);
+            push(beat_triangle(t), gap);
+            if (t.plane) begin
+                push(beat_plane(t), chance(80) ? 0 : pick(1, 3));
+            end
+        endfunction
+
+        function void push_tile_end(int gap = 0);
+            push(beat_tile_end(), gap);
+        endfunction
+
+        // ------------------------------------------------------------------
+        // Triangles
+
+        function longint saturate_c(longint value);
+            if (value > (64'sd1 <<< 26) - 1) begin
+                return (64'sd1 <<< 26) - 1;
+            end
+            if (value < -(64'sd1 <<< 26)) begin
+                return -(64'sd1 <<< 26);
+            end
+            return value;
+        endfunction
+
+        function triangle_t blank_triangle();
+            triangle_t t;
+            t.qx0 = 0;
+            t.qy0 = 0;
+            t.qx1 = 7;
+            t.qy1 = 7;
+            t.tag = 16'(tag_next);
+            tag_next++;
+            for (int i = 0; i < 3; i++) begin
+                t.a[i] = 0;
+                t.b[i] = 0;
+                t.c[i] = 1;
+            end
+            t.plane = 1'b0;
+            t.z = 24'(depth_center);
+            t.z0 = longint'(depth_center) * 256;
+            t.dzx = 0;
+            t.dzy = 0;
+            return t;
+        endfunction
+
+        // Edge through two points, positive on the left of the walk from the
+        // first to the second (y down)
+        function triangle_t set_edge(triangle_t t, int i, longint x0, longint y0, longint x1, longint y1);
+            t.a[i] = y0 - y1;
+            t.b[i] = x1 - x0;
+            t.c[i] = saturate_c(x0 * y1 - x1 * y0);
+            return t;
+        endfunction
+
+        function longint clamp_screen(longint value, int tile);
+            longint low;
+            longint high;
+            low = -256 * longint'(tile);
+            high = 65535 - 256 * longint'(tile);
+            if (value < low) begin
+                return low;
+            end
+            if (value > high) begin
+                return high;
+            end
+            return value;
+        endfunction
+
+        function int quad_span(longint value);
+            if (value < 0) begin
+                return -1;
+            end
+            return int'(value / 32);
+        endfunction
+
+        function triangle_t from_vertices(longint x0, longint y0, longint x1, longint y1, longint x2, longint y2);
+            triangle_t t;
+            longint orientation;
+            longint xs [3];
+            longint ys [3];
+            int low;
+            int high;
+            t = blank_triangle();
+            xs[0] = clamp_screen(x0, tile_x_now);
+            ys[0] = clamp_screen(y0, tile_y_now);
+            xs[1] = clamp_screen(x1, tile_x_now);
+            ys[1] = clamp_screen(y1, tile_y_now);
+            xs[2] = clamp_screen(x2, tile_x_now);
+            ys[2] = clamp_screen(y2, tile_y_now);
+            orientation = (ys[0] - ys[1]) * xs[2] + (xs[1] - xs[0]) * ys[2] + xs[0] * ys[1] - xs[1] * ys[0];
+            if (orientation < 0) begin
+                longint swap;
+                swap = xs[1];
+                xs[1] = xs[2];
+                xs[2] = swap;
+                swap = ys[1];
+                ys[1] = ys[2];
+                ys[2] = swap;
+            end
+            for (int i = 0; i < 3; i++) begin
+                t = set_edge(t, i, xs[i], ys[i], xs[(i + 1) % 3], ys[(i + 1) % 3]);
+            end
+
+            // Bounding box in quads, empty when the triangle misses the tile
+            low = quad_span(xs[0] < xs[1] ? (xs[0] < xs[2] ? xs[0] : xs[2]) : (xs[1] < xs[2] ? xs[1] : xs[2]));
+            high = quad_span(xs[0] > xs[1] ? (xs[0] > xs[2] ? xs[0] : xs[2]) : (xs[1] > xs[2] ? xs[1] : xs[2]));
+            t.qx0 = low < 0 ? 0 : (low > 7 ? 7 : low);
+            t.qx1 = high > 7 ? 7 : high;
+            if (high < 0 || low > 7) begin
+                t.qx0 = 5;
+                t.qx1 = 2;
+            end
+            low = quad_span(ys[0] < ys[1] ? (ys[0] < ys[2] ? ys[0] : ys[2]) : (ys[1] < ys[2] ? ys[1] : ys[2]));
+            high = quad_span(ys[0] > ys[1] ? (ys[0] > ys[2] ? ys[0] : ys[2]) : (ys[1] > ys[2] ? ys[1] : ys[2]));
+            t.qy0 = low < 0 ? 0 : (low > 7 ? 7 : low);
+            t.qy1 = high > 7 ? 7 : high;
+            if (high < 0 || low > 7) begin
+                t.qy0 = 6;
+                t.qy1 = 1;
+            end
+            return t;
+        endfunction
+
+        // Right-angled triangle with its corner just outside the tile, reaching
+        // towards the middle of the screen so that no vertex is clamped inwards
+        function triangle_t full_tile_triangle();
+            longint corner_x;
+            longint corner_y;
+            longint step_x;
+            longint step_y;
+            corner_x = tile_x_now < 128 ? -16 : 271;
+            corner_y = tile_y_now < 128 ? -16 : 271;
+            step_x = tile_x_now < 128 ? 3000 : -3000;
+            step_y = tile_y_now < 128 ? 3000 : -3000;
+            return from_vertices(corner_x, corner_y, corner_x + step_x, corner_y, corner_x, corner_y + step_y);
+        endfunction
+
+        // A sample position of the grid around the tile, so edges run exactly
+        // through samples
+        function void sample_point(output longint x, output longint y, input int spread);
+            int s;
+            s = pick(0, 3);
+            x = 16 * longint'(pick(-spread, 15 + spread)) + SAMPLE_X[s];
+            s = chance(70) ? s : pick(0, 3);
+            y = 16 * longint'(pick(-spread, 15 + spread)) + SAMPLE_Y[s];
+        endfunction
+
+        function triangle_t random_triangle();
+            triangle_t t;
+            longint x [3];
+            longint y [3];
+            int kind;
+            kind = pick(0, 9);
+            if (kind <= 4) begin
+                for (int i = 0; i < 3; i++) begin
+                    sample_point(x[i], y[i], kind == 4 ? 12 : 3);
+                end
+                t = from_vertices(x[0], y[0], x[1], y[1], x[2], y[2]);
+            end else if (kind == 5) begin
+                // Axis-aligned edges through sample rows and columns
+                sample_point(x[0], y[0], 1);
+                sample_point(x[1], y[1], 1);
+                if (chance(50)) begin
+                    t = from_vertices(x[0], y[0], x[1], y[0], x[0], y[1]);
+                end else begin
+                    t = from_vertices(x[0], y[0], x[1], y[1], x[1], y[0]);
+                end
+            end else if (kind == 6) begin
+                t = full_tile_triangle();
+            end else if (kind == 7) begin
+                for (int i = 0; i < 3; i++) begin
+                    x[i] = pick(-400, 655);
+                    y[i] = pick(-400, 655);
+                end
+                t = from_vertices(x[0], y[0], x[1], y[1], x[2], y[2]);
+            end else begin
+                // Raw half-planes over the full field ranges
+                t = blank_triangle();
+                for (int i = 0; i < 3; i++) begin
+                    if (chance(50)) begin
+                        t.a[i] = longint'($signed(17'($urandom)));
+                        t.b[i] = longint'($signed(17'($urandom)));
+                        t.c[i] = longint'($signed(27'($urandom)));
+                    end else begin
+                        t.a[i] = pick(-64, 64);
+                        t.b[i] = pick(-64, 64);
+                        t.c[i] = -(t.a[i] * pick(0, 255) + t.b[i] * pick(0, 255)) + pick(-2, 2);
+                    end
+                end
+            end
+            if (chance(12)) begin
+                t.qx0 = pick(0, 7);
+                t.qy0 = pick(0, 7);
+                t.qx1 = pick(0, 7);
+                t.qy1 = pick(0, 7);
+            end
+            return random_depth(t);
+        endfunction
+
+        function triangle_t random_depth(triangle_t t);
+            int kind;
+            kind = pick(0, 19);
+            if (kind < 7) begin
+                t.plane = 1'b0;
+                t.z = chance(80) ? 24'(depth_center + pick(-3000, 3000)) : 24'($urandom);
+            end else if (kind < 15) begin
+                t.plane = 1'b1;
+                t.dzx = pick(-20000, 20000);
+                t.dzy = pick(-20000, 20000);
+                t.z0 = (longint'(depth_center) + pick(-3000, 3000)) * 256 - t.dzx * 128 - t.dzy * 128;
+            end else if (kind < 17) begin
+                t.plane = 1'b1;
+                t.dzx = longint'($signed(32'($urandom)));
+                t.dzy = longint'($signed(32'($urandom)));
+                t.z0 = longint'($signed({8'($urandom), 32'($urandom)}));
+            end else begin
+                // Planes that cross 0 or 2^24-1 inside the tile
+                t.plane = 1'b1;
+                t.dzx = pick(-(1 << 22), 1 << 22);
+                t.dzy = pick(-(1 << 22), 1 << 22);
+                t.z0 = (chance(50) ? longint'(0) : (longint'(1) << 32)) - t.dzx * pick(0, 255) - t.dzy * pick(0, 255) + pick(-300, 300);
+            end
+            return t;
+        endfunction
+
+        // Single-quad triangle covering part of one sample pair: band 0 and 2
+        // hold pair 0 of the top and bottom pixels, band 1 and 3 pair 1
+        function triangle_t pair_triangle(int q, int band, bit cut);
+            triangle_t t;
+            longint x0;
+            longint y0;
+            t = blank_triangle();
+            t.qx0 = q % 8;
+            t.qx1 = q % 8;
+            t.qy0 = q / 8;
+            t.qy1 = q / 8;
+            x0 = 32 * (q % 8);
+            y0 = 32 * (q / 8) + 8 * band;
+            t.a[0] = 0;
+            t.b[0] = 1;
+            t.c[0] = -y0;
+            t.a[1] = 0;
+            t.b[1] = -1;
+            t.c[1] = y0 + 8;
+            if (cut) begin
+                longint xs;
+                longint ys;
+                int s;
+                s = (band % 2) * 2 + pick(0, 1);
+                xs = x0 + 16 * pick(0, 1) + SAMPLE_X[s];
+                ys = 32 * (q / 8) + 16 * (band / 2) + SAMPLE_Y[s];
+                t.a[2] = pick(-24, 24);
+                t.b[2] = pick(-24, 24);
+                t.c[2] = -(t.a[2] * xs + t.b[2] * ys);
+            end
+            return t;
+        endfunction
+
+        function triangle_t near_depth(triangle_t t, int q, int spread);
+            if (chance(50)) begin
+                t.plane = 1'b0;
+                t.z = 24'(depth_center + pick(0, spread));
+            end else begin
+                t.plane = 1'b1;
+                t.dzx = pick(-96, 96);
+                t.dzy = pick(-96, 96);
+                t.z0 = longint'(depth_center + pick(0, spread)) * 256 + pick(0, 255) - t.dzx * (32 * (q % 8) + 16) - t.dzy * (32 * (q / 8) + 16);
+            end
+            return t;
+        endfunction
+
+        function state_t random_state();
+            state_t s;
+            s.depth_func = chance(40) ? (chance(50) ? LESS : LEQUAL) : 3'(pick(0, 7));
+            s.depth_write = chance(80);
+            s.stencil_func = chance(50) ? ALWAYS : 3'(pick(0, 7));
+            s.stencil_ref = chance(50) ? 8'(pick(0, 3)) : 8'($urandom);
+            s.read_mask = chance(60) ? 8'hFF : 8'($urandom);
+            s.write_mask = chance(60) ? 8'hFF : 8'($urandom);
+            s.sfail = 3'(pick(0, 7));
+            s.zfail = 3'(pick(0, 7));
+            s.zpass = 3'(pick(0, 7));
+            s.blend = chance(50);
+            return s;
+        endfunction
+
+        function void push_random_tile(int x, int y, int triangles, int state_percent);
+            depth_center = pick(1 << 20, (1 << 24) - (1 << 20));
+            push_tile_begin(x, y, chance(70) ? 24'hFFFFFF : 24'($urandom), chance(50) ? 8'(pick(0, 3)) : 8'($urandom), $urandom, pick(0, 2));
+            for (int i = 0; i < triangles; i++) begin
+                if (chance(state_percent)) begin
+                    push_state(random_state(), pick(0, 1));
+                end
+                push_triangle(random_triangle(), chance(70) ? 0 : pick(1, 4));
+            end
+            push_tile_end(pick(0, 2));
+        endfunction
+
+        // ------------------------------------------------------------------
+        // Shader core colors
+
+        function logic [31:0] random_color();
+            logic [31:0] c;
+            c = $urandom;
+            case (pick(0, 5))
+                0: c[31:24] = 8'h00;
+                1: c[31:24] = 8'hFF;
+                default: ;
+            endcase
+            return c;
+        endfunction
+
+        function logic [159:0] make_color(logic [63:0] quad);
+            logic [159:0] beat;
+            bit [15:0] survivors;
+            bit [15:0] mask;
+            int q;
+            q = quad[21:16];
+            survivors = quad[37:22];
+            for (int i = 0; i < 5; i++) begin
+                beat[32 * i +: 32] = $urandom;
+            end
+            for (int k = 0; k < 4; k++) begin
+                case (color_mode)
+                    COLORS_DIV255: begin
+                        int p;
+                        p = 4 * q + k;
+                        beat[32 * k +: 32] = {8'd1, 8'(p), 8'(p), 8'(p)};
+                    end
+                    COLORS_MID_ALPHA: begin
+                        beat[32 * k +: 24] = 24'($urandom);
+                        beat[32 * k + 24 +: 8] = 8'(pick(1, 254));
+                    end
+                    default: beat[32 * k +: 32] = random_color();
+                endcase
+            end
+            mask = survivors;
+            if (mask_mode == MASK_MIXED) begin
+                int roll;
+                roll = pick(0, 99);
+                if (roll < 25) begin
+                    mask = survivors & 16'($urandom);
+                end else if (roll < 30) begin
+                    mask = '0;
+                end
+            end
+            beat[133:128] = 6'(q);
+            beat[134] = quad[54];
+            beat[150:135] = mask;
+            return beat;
+        endfunction
+
+        // Overlapping single-pair triangles on a few quads, back to back or a
+        // few cycles apart, with follow-ups that hit a triangle's last word
+        function void push_overlap_tile(int x, int y, int count, int max_gap);
+            state_t s;
+            int targets [3];
+            depth_center = pick(1 << 20, 1 << 23);
+            s = default_state();
+            s.depth_func = pick(0, 3) == 0 ? NOTEQUAL : (chance(50) ? LEQUAL : GREATER);
+            s.stencil_func = chance(50) ? ALWAYS : NOTEQUAL;
+            s.stencil_ref = 8'(pick(0, 3));
+            s.read_mask = chance(50) ? 8'hFF : 8'h03;
+            s.sfail = INCR_WRAP;
+            s.zfail = DECR_WRAP;
+            s.zpass = INCR_WRAP;
+            s.blend = chance(50);
+            push_state(s);
+            push_tile_begin(x, y, 24'(depth_center + 4), 8'(pick(0, 3)), $urandom);
+            targets[0] = pick(1, 63);
+            targets[1] = targets[0] - 1;
+            targets[2] = pick(0, 63);
+            for (int i = 0; i < count; i++) begin
+                int q;
+                int gap;
+                q = targets[pick(0, 2)];
+                gap = chance(40) ? 0 : pick(0, max_gap);
+                if (chance(12) && q % 8 != 0) begin
+                    triangle_t wide;
+                    wide = blank_triangle();
+                    wide.qx0 = q % 8 - 1;
+                    wide.qx1 = q % 8;
+                    wide.qy0 = q / 8;
+                    wide.qy1 = q / 8;
+                    push_triangle(near_depth(wide, q, 8), gap);
+                    push_triangle(near_depth(pair_triangle(q, chance(50) ? 1 : 3, chance(50)), q, 8), chance(70) ? 0 : 1);
+                end else begin
+                    push_triangle(near_depth(pair_triangle(q, pick(0, 3), chance(60)), q, 8), gap);
+                end
+            end
+
+            // Stencil probes, one bit at a time, with writes off
+            for (int bit_index = 0; bit_index < 8; bit_index++) begin
+                s = default_state();
+                s.depth_write = 1'b0;
+                s.stencil_func = EQUAL;
+                s.stencil_ref = 8'(1 << bit_index);
+                s.read_mask = 8'(1 << bit_index);
+                push_state(s);
+                for (int j = 0; j < 2; j++) begin
+                    triangle_t probe;
+                    probe = blank_triangle();
+                    probe.qx0 = targets[j] % 8;
+                    probe.qx1 = targets[j] % 8;
+                    probe.qy0 = targets[j] / 8;
+                    probe.qy1 = targets[j] / 8;
+                    push_triangle(probe);
+                end
+            end
+            s = default_state();
+            s.depth_func = EQUAL;
+            s.depth_write = 1'b0;
+            push_state(s);
+            for (int j = 0; j < 3; j++) begin
+                triangle_t probe;
+                probe = blank_triangle();
+                probe.qx0 = targets[j] % 8;
+                probe.qx1 = targets[j] % 8;
+                probe.qy0 = targets[j] / 8;
+                probe.qy1 = targets[j] / 8;
+                push_triangle(near_depth(probe, targets[j], 8));
+            end
+            push_tile_end();
+        endfunction
+
+        function void push_fill_tile(int x, int y);
+            state_t s;
+            triangle_t t;
+            s = default_state();
+            s.stencil_func = ALWAYS;
+            s.zpass = REPLACE;
+            s.stencil_ref = $urandom;
+            push_state(s);
+            depth_center = pick(0, 1 << 24);
+            push_tile_begin(x, y, $urandom, $urandom, $urandom);
+            t = full_tile_triangle();
+            t.plane = 1'b1;
+            t.dzx = pick(-100, 100);
+            t.dzy = pick(-100, 100);
+            t.z0 = longint'(depth_center) * 256;
+            push_triangle(t);
+            push_tile_end();
+        endfunction
+
+    endclass
+
+endpackage
+
+module moraine_rast_tb;
+
+    import rast_model_pkg::*;
+    import rast_bench_pkg::*;
+
+    logic         clk;
+    logic         rst_n;
+    logic         tiler_valid;
+    logic         tiler_ready;
+    logic [255:0] tiler_data;
+    logic         quad_valid;
+    logic         quad_ready;
+    logic [63:0]  quad_data;
+    logic         color_valid;
+    logic         color_ready;
+    logic [159:0] color_data;
+    logic         l2_valid;
+    logic         l2_ready;
+    logic [127:0] l2_data;
+    logic [21:0]  l2_addr;
+    logic         l2_last;
+    logic [31:0]  chain_in;
+    logic [31:0]  chain_out;
+    logic         test_mode;
+    logic         scan_en;
+    logic [15:0]  scan_in;
+    logic [15:0]  scan_out;
+
+    moraine_rast dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .tiler_valid (tiler_valid),
+        .tiler_ready (tiler_ready),
+        .tiler_data  (tiler_data),
+        .quad_valid  (quad_valid),
+        .quad_ready  (quad_ready),
+        .quad_data   (quad_data),
+        .color_valid (color_valid),
+        .color_ready (color_ready),
+        .color_data  (color_data),
+        .l2_valid    (l2_valid),
+        .l2_ready    (l2_ready),
+        .l2_data     (l2_data),
+        .l2_addr     (l2_addr),
+        .l2_last     (l2_last),
+        .chain_in    (chain_in),
+        .chain_out   (chain_out),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    rast_model    model;
+    rast_stimulus stim;
     string     test_name;
     int        cycle;
     int        failures;
@@ -141,9 +734,9 @@ module moraine_rast_tb;
     int        max_cycles;
     bit        judged;
     int        last_progress;
+    bit        trace;
 
     // Tiler
-    tiler_item_t tiler_queue [$];
     tiler_item_t restart_queue [$];
     int          tiler_gap_left;
     bit          tiler_taken;
@@ -159,8 +752,6 @@ module moraine_rast_tb;
     bit         shader_hold;
     int         shader_batch;
     bit         shader_returning;
-    int         color_mode;
-    int         mask_mode;
     int         color_kind;
     bit         color_taken;
     bit         stray_request;
@@ -191,6 +782,9 @@ module moraine_rast_tb;
     int focus_on;
     bit stray_at_release;
     int resets_done;
+    int focus_transfer;
+    int beats_at_reset;
+    int quads_at_reset;
 
     // Events on the chain
     pulse_t     pending_done [$];
@@ -214,10 +808,6 @@ module moraine_rast_tb;
     // Divide coverage
     bit dividend_seen [65026];
 
-    int       tag_next;
-    int       tile_x_now;
-    int       tile_y_now;
-    int       depth_center;
     int       resolve_count;
 
     // ------------------------------------------------------------------
@@ -231,465 +821,6 @@ module moraine_rast_tb;
             $display("BENCH FAIL");
             $finish;
         end
-    endfunction
-
-    function automatic bit chance(int percent);
-        return $urandom_range(99, 0) < percent;
-    endfunction
-
-    // $urandom_range takes unsigned bounds, so offset from the low end
-    function automatic int pick(int low, int high);
-        return low + int'($urandom_range(32'(high - low), 0));
-    endfunction
-
-    function automatic logic [255:0] random_bits();
-        logic [255:0] bits;
-        for (int i = 0; i < 8; i++) begin
-            bits[32 * i +: 32] = $urandom;
-        end
-        return bits;
-    endfunction
-
-    // ------------------------------------------------------------------
-    // Packets
-
-    function automatic state_t default_state();
-        state_t s;
-        s.depth_func = ALWAYS;
-        s.depth_write = 1'b1;
-        s.stencil_func = ALWAYS;
-        s.stencil_ref = 8'h00;
-        s.read_mask = 8'hFF;
-        s.write_mask = 8'hFF;
-        s.sfail = KEEP;
-        s.zfail = KEEP;
-        s.zpass = KEEP;
-        s.blend = 1'b0;
-        return s;
-    endfunction
-
-    function automatic logic [255:0] beat_tile_begin(int x, int y, bit [23:0] clear_depth, bit [7:0] clear_stencil, bit [31:0] clear_color);
-        logic [255:0] beat;
-        beat = random_bits();
-        beat[3:0] = 4'd1;
-        beat[11:4] = 8'(x);
-        beat[19:12] = 8'(y);
-        beat[43:20] = clear_depth;
-        beat[51:44] = clear_stencil;
-        beat[83:52] = clear_color;
-        return beat;
-    endfunction
-
-    function automatic logic [255:0] beat_state(state_t s);
-        logic [255:0] beat;
-        beat = random_bits();
-        beat[3:0] = 4'd2;
-        beat[6:4] = s.depth_func;
-        beat[7] = s.depth_write;
-        beat[10:8] = s.stencil_func;
-        beat[18:11] = s.stencil_ref;
-        beat[26:19] = s.read_mask;
-        beat[34:27] = s.write_mask;
-        beat[37:35] = s.sfail;
-        beat[40:38] = s.zfail;
-        beat[43:41] = s.zpass;
-        beat[44] = s.blend;
-        return beat;
-    endfunction
-
-    function automatic logic [255:0] beat_triangle(triangle_t t);
-        logic [255:0] beat;
-        beat = random_bits();
-        beat[3:0] = t.plane ? 4'd4 : 4'd3;
-        beat[6:4] = 3'(t.qx0);
-        beat[9:7] = 3'(t.qy0);
-        beat[12:10] = 3'(t.qx1);
-        beat[15:13] = 3'(t.qy1);
-        beat[31:16] = t.tag;
-        for (int i = 0; i < 3; i++) begin
-            beat[61 * i + 32 +: 17] = 17'(t.a[i]);
-            beat[61 * i + 49 +: 17] = 17'(t.b[i]);
-            beat[61 * i + 66 +: 27] = 27'(t.c[i]);
-        end
-        if (!t.plane) begin
-            beat[238:215] = t.z;
-        end
-        return beat;
-    endfunction
-
-    function automatic logic [255:0] beat_plane(triangle_t t);
-        logic [255:0] beat;
-        beat = random_bits();
-        beat[39:0] = 40'(t.z0);
-        beat[71:40] = 32'(t.dzx);
-        beat[103:72] = 32'(t.dzy);
-        return beat;
-    endfunction
-
-    function automatic logic [255:0] beat_tile_end();
-        logic [255:0] beat;
-        beat = random_bits();
-        beat[3:0] = 4'd5;
-        return beat;
-    endfunction
-
-    function automatic void push(logic [255:0] data, int gap = 0);
-        tiler_item_t item;
-        item.data = data;
-        item.gap = gap;
-        tiler_queue.push_back(item);
-    endfunction
-
-    function automatic void push_tile_begin(int x, int y, bit [23:0] clear_depth, bit [7:0] clear_stencil, bit [31:0] clear_color, int gap = 0);
-        tile_x_now = x;
-        tile_y_now = y;
-        push(beat_tile_begin(x, y, clear_depth, clear_stencil, clear_color), gap);
-    endfunction
-
-    function automatic void push_state(state_t s, int gap = 0);
-        push(beat_state(s), gap);
-    endfunction
-
-    function automatic void push_triangle(triangle_t t, int gap = 0);
-        push(beat_triangle(t), gap);
-        if (t.plane) begin
-            push(beat_plane(t), chance(80) ? 0 : pick(1, 3));
-        end
-    endfunction
-
-    function automatic void push_tile_end(int gap = 0);
-        push(beat_tile_end(), gap);
-    endfunction
-
-    // ------------------------------------------------------------------
-    // Triangles
-
-    function automatic longint saturate_c(longint value);
-        if (value > (64'sd1 <<< 26) - 1) begin
-            return (64'sd1 <<< 26) - 1;
-        end
-        if (value < -(64'sd1 <<< 26)) begin
-            return -(64'sd1 <<< 26);
-        end
-        return value;
-    endfunction
-
-    function automatic triangle_t blank_triangle();
-        triangle_t t;
-        t.qx0 = 0;
-        t.qy0 = 0;
-        t.qx1 = 7;
-        t.qy1 = 7;
-        t.tag = 16'(tag_next);
-        tag_next++;
-        for (int i = 0; i < 3; i++) begin
-            t.a[i] = 0;
-            t.b[i] = 0;
-            t.c[i] = 1;
-        end
-        t.plane = 1'b0;
-        t.z = 24'(depth_center);
-        t.z0 = longint'(depth_center) * 256;
-        t.dzx = 0;
-        t.dzy = 0;
-        return t;
-    endfunction
-
-    // Edge through two points, positive on the left of the walk from the
-    // first to the second (y down)
-    function automatic triangle_t set_edge(triangle_t t, int i, longint x0, longint y0, longint x1, longint y1);
-        t.a[i] = y0 - y1;
-        t.b[i] = x1 - x0;
-        t.c[i] = saturate_c(x0 * y1 - x1 * y0);
-        return t;
-    endfunction
-
-    function automatic longint clamp_screen(longint value, int tile);
-        longint low;
-        longint high;
-        low = -256 * longint'(tile);
-        high = 65535 - 256 * longint'(tile);
-        if (value < low) begin
-            return low;
-        end
-        if (value > high) begin
-            return high;
-        end
-        return value;
-    endfunction
-
-    function automatic int quad_span(longint value);
-        if (value < 0) begin
-            return -1;
-        end
-        return int'(value / 32);
-    endfunction
-
-    function automatic triangle_t from_vertices(longint x0, longint y0, longint x1, longint y1, longint x2, longint y2);
-        triangle_t t;
-        longint orientation;
-        longint xs [3];
-        longint ys [3];
-        int low;
-        int high;
-        t = blank_triangle();
-        xs[0] = clamp_screen(x0, tile_x_now);
-        ys[0] = clamp_screen(y0, tile_y_now);
-        xs[1] = clamp_screen(x1, tile_x_now);
-        ys[1] = clamp_screen(y1, tile_y_now);
-        xs[2] = clamp_screen(x2, tile_x_now);
-        ys[2] = clamp_screen(y2, tile_y_now);
-        orientation = (ys[0] - ys[1]) * xs[2] + (xs[1] - xs[0]) * ys[2] + xs[0] * ys[1] - xs[1] * ys[0];
-        if (orientation < 0) begin
-            longint swap;
-            swap = xs[1];
-            xs[1] = xs[2];
-            xs[2] = swap;
-            swap = ys[1];
-            ys[1] = ys[2];
-            ys[2] = swap;
-        end
-        for (int i = 0; i < 3; i++) begin
-            t = set_edge(t, i, xs[i], ys[i], xs[(i + 1) % 3], ys[(i + 1) % 3]);
-        end
-
-        // Bounding box in quads, empty when the triangle misses the tile
-        low = quad_span(xs[0] < xs[1] ? (xs[0] < xs[2] ? xs[0] : xs[2]) : (xs[1] < xs[2] ? xs[1] : xs[2]));
-        high = quad_span(xs[0] > xs[1] ? (xs[0] > xs[2] ? xs[0] : xs[2]) : (xs[1] > xs[2] ? xs[1] : xs[2]));
-        t.qx0 = low < 0 ? 0 : (low > 7 ? 7 : low);
-        t.qx1 = high > 7 ? 7 : high;
-        if (high < 0 || low > 7) begin
-            t.qx0 = 5;
-            t.qx1 = 2;
-        end
-        low = quad_span(ys[0] < ys[1] ? (ys[0] < ys[2] ? ys[0] : ys[2]) : (ys[1] < ys[2] ? ys[1] : ys[2]));
-        high = quad_span(ys[0] > ys[1] ? (ys[0] > ys[2] ? ys[0] : ys[2]) : (ys[1] > ys[2] ? ys[1] : ys[2]));
-        t.qy0 = low < 0 ? 0 : (low > 7 ? 7 : low);
-        t.qy1 = high > 7 ? 7 : high;
-        if (high < 0 || low > 7) begin
-            t.qy0 = 6;
-            t.qy1 = 1;
-        end
-        return t;
-    endfunction
-
-    function automatic triangle_t full_tile_triangle();
-        return from_vertices(-300, -300, 1800, -260, -280, 1700);
-    endfunction
-
-    // A sample position of the grid around the tile, so edges run exactly
-    // through samples
-    function automatic void sample_point(output longint x, output longint y, input int spread);
-        int s;
-        s = pick(0, 3);
-        x = 16 * longint'(pick(-spread, 15 + spread)) + SAMPLE_X[s];
-        s = chance(70) ? s : pick(0, 3);
-        y = 16 * longint'(pick(-spread, 15 + spread)) + SAMPLE_Y[s];
-    endfunction
-
-    function automatic triangle_t random_triangle();
-        triangle_t t;
-        longint x [3];
-        longint y [3];
-        int kind;
-        kind = pick(0, 9);
-        if (kind <= 4) begin
-            for (int i = 0; i < 3; i++) begin
-                sample_point(x[i], y[i], kind == 4 ? 12 : 3);
-            end
-            t = from_vertices(x[0], y[0], x[1], y[1], x[2], y[2]);
-        end else if (kind == 5) begin
-            // Axis-aligned edges through sample rows and columns
-            sample_point(x[0], y[0], 1);
-            sample_point(x[1], y[1], 1);
-            if (chance(50)) begin
-                t = from_vertices(x[0], y[0], x[1], y[0], x[0], y[1]);
-            end else begin
-                t = from_vertices(x[0], y[0], x[1], y[1], x[1], y[0]);
-            end
-        end else if (kind == 6) begin
-            t = full_tile_triangle();
-        end else if (kind == 7) begin
-            for (int i = 0; i < 3; i++) begin
-                x[i] = pick(-400, 655);
-                y[i] = pick(-400, 655);
-            end
-            t = from_vertices(x[0], y[0], x[1], y[1], x[2], y[2]);
-        end else begin
-            // Raw half-planes over the full field ranges
-            t = blank_triangle();
-            for (int i = 0; i < 3; i++) begin
-                if (chance(50)) begin
-                    t.a[i] = longint'($signed(17'($urandom)));
-                    t.b[i] = longint'($signed(17'($urandom)));
-                    t.c[i] = longint'($signed(27'($urandom)));
-                end else begin
-                    t.a[i] = pick(-64, 64);
-                    t.b[i] = pick(-64, 64);
-                    t.c[i] = -(t.a[i] * pick(0, 255) + t.b[i] * pick(0, 255)) + pick(-2, 2);
-                end
-            end
-        end
-        if (chance(12)) begin
-            t.qx0 = pick(0, 7);
-            t.qy0 = pick(0, 7);
-            t.qx1 = pick(0, 7);
-            t.qy1 = pick(0, 7);
-        end
-        return random_depth(t);
-    endfunction
-
-    function automatic triangle_t random_depth(triangle_t t);
-        int kind;
-        kind = pick(0, 19);
-        if (kind < 7) begin
-            t.plane = 1'b0;
-            t.z = chance(80) ? 24'(depth_center + pick(-3000, 3000)) : 24'($urandom);
-        end else if (kind < 15) begin
-            t.plane = 1'b1;
-            t.dzx = pick(-20000, 20000);
-            t.dzy = pick(-20000, 20000);
-            t.z0 = (longint'(depth_center) + pick(-3000, 3000)) * 256 - t.dzx * 128 - t.dzy * 128;
-        end else if (kind < 17) begin
-            t.plane = 1'b1;
-            t.dzx = longint'($signed(32'($urandom)));
-            t.dzy = longint'($signed(32'($urandom)));
-            t.z0 = longint'($signed({8'($urandom), 32'($urandom)}));
-        end else begin
-            // Planes that cross 0 or 2^24-1 inside the tile
-            t.plane = 1'b1;
-            t.dzx = pick(-(1 << 22), 1 << 22);
-            t.dzy = pick(-(1 << 22), 1 << 22);
-            t.z0 = (chance(50) ? longint'(0) : (longint'(1) << 32)) - t.dzx * pick(0, 255) - t.dzy * pick(0, 255) + pick(-300, 300);
-        end
-        return t;
-    endfunction
-
-    // Single-quad triangle covering part of one sample pair: band 0 and 2
-    // hold pair 0 of the top and bottom pixels, band 1 and 3 pair 1
-    function automatic triangle_t pair_triangle(int q, int band, bit cut);
-        triangle_t t;
-        longint x0;
-        longint y0;
-        t = blank_triangle();
-        t.qx0 = q % 8;
-        t.qx1 = q % 8;
-        t.qy0 = q / 8;
-        t.qy1 = q / 8;
-        x0 = 32 * (q % 8);
-        y0 = 32 * (q / 8) + 8 * band;
-        t.a[0] = 0;
-        t.b[0] = 1;
-        t.c[0] = -y0;
-        t.a[1] = 0;
-        t.b[1] = -1;
-        t.c[1] = y0 + 8;
-        if (cut) begin
-            longint xs;
-            longint ys;
-            int s;
-            s = (band % 2) * 2 + pick(0, 1);
-            xs = x0 + 16 * pick(0, 1) + SAMPLE_X[s];
-            ys = 32 * (q / 8) + 16 * (band / 2) + SAMPLE_Y[s];
-            t.a[2] = pick(-24, 24);
-            t.b[2] = pick(-24, 24);
-            t.c[2] = -(t.a[2] * xs + t.b[2] * ys);
-        end
-        return t;
-    endfunction
-
-    function automatic triangle_t near_depth(triangle_t t, int q, int spread);
-        if (chance(50)) begin
-            t.plane = 1'b0;
-            t.z = 24'(depth_center + pick(0, spread));
-        end else begin
-            t.plane = 1'b1;
-            t.dzx = pick(-96, 96);
-            t.dzy = pick(-96, 96);
-            t.z0 = longint'(depth_center + pick(0, spread)) * 256 + pick(0, 255) - t.dzx * (32 * (q % 8) + 16) - t.dzy * (32 * (q / 8) + 16);
-        end
-        return t;
-    endfunction
-
-    function automatic state_t random_state();
-        state_t s;
-        s.depth_func = chance(40) ? (chance(50) ? LESS : LEQUAL) : 3'(pick(0, 7));
-        s.depth_write = chance(80);
-        s.stencil_func = chance(50) ? ALWAYS : 3'(pick(0, 7));
-        s.stencil_ref = chance(50) ? 8'(pick(0, 3)) : 8'($urandom);
-        s.read_mask = chance(60) ? 8'hFF : 8'($urandom);
-        s.write_mask = chance(60) ? 8'hFF : 8'($urandom);
-        s.sfail = 3'(pick(0, 7));
-        s.zfail = 3'(pick(0, 7));
-        s.zpass = 3'(pick(0, 7));
-        s.blend = chance(50);
-        return s;
-    endfunction
-
-    function automatic void push_random_tile(int x, int y, int triangles, int state_percent);
-        depth_center = pick(1 << 20, (1 << 24) - (1 << 20));
-        push_tile_begin(x, y, chance(70) ? 24'hFFFFFF : 24'($urandom), chance(50) ? 8'(pick(0, 3)) : 8'($urandom), $urandom, pick(0, 2));
-        for (int i = 0; i < triangles; i++) begin
-            if (chance(state_percent)) begin
-                push_state(random_state(), pick(0, 1));
-            end
-            push_triangle(random_triangle(), chance(70) ? 0 : pick(1, 4));
-        end
-        push_tile_end(pick(0, 2));
-    endfunction
-
-    // ------------------------------------------------------------------
-    // Shader core colors
-
-    function automatic logic [31:0] random_color();
-        logic [31:0] c;
-        c = $urandom;
-        case (pick(0, 5))
-            0: c[31:24] = 8'h00;
-            1: c[31:24] = 8'hFF;
-            default: ;
-        endcase
-        return c;
-    endfunction
-
-    function automatic logic [159:0] make_color(logic [63:0] quad);
-        logic [159:0] beat;
-        bit [15:0] survivors;
-        bit [15:0] mask;
-        int q;
-        q = quad[21:16];
-        survivors = quad[37:22];
-        for (int i = 0; i < 5; i++) begin
-            beat[32 * i +: 32] = $urandom;
-        end
-        for (int k = 0; k < 4; k++) begin
-            case (color_mode)
-                COLORS_DIV255: begin
-                    int p;
-                    p = 4 * q + k;
-                    beat[32 * k +: 32] = {8'd1, 8'(p), 8'(p), 8'(p)};
-                end
-                COLORS_MID_ALPHA: begin
-                    beat[32 * k +: 24] = 24'($urandom);
-                    beat[32 * k + 24 +: 8] = 8'(pick(1, 254));
-                end
-                default: beat[32 * k +: 32] = random_color();
-            endcase
-        end
-        mask = survivors;
-        if (mask_mode == MASK_MIXED) begin
-            int roll;
-            roll = pick(0, 99);
-            if (roll < 25) begin
-                mask = survivors & 16'($urandom);
-            end else if (roll < 30) begin
-                mask = '0;
-            end
-        end
-        beat[133:128] = 6'(q);
-        beat[134] = quad[54];
-        beat[150:135] = mask;
-        return beat;
     endfunction
 
     // Record the blend dividends that a div255 return reaches
@@ -722,11 +853,11 @@ module moraine_rast_tb;
             stall_left[link]--;
             return 1'b0;
         end
-        if (chance(stall_percent[link])) begin
-            stall_left[link] = pick(stall_min[link], stall_max[link]);
+        if (stim.chance(stall_percent[link])) begin
+            stall_left[link] = stim.pick(stall_min[link], stall_max[link]);
             return 1'b0;
         end
-        return chance(active_percent[link]);
+        return stim.chance(active_percent[link]);
     endfunction
 
     function automatic bit focus_off(int link);
@@ -738,6 +869,7 @@ module moraine_rast_tb;
     endfunction
 
     function automatic void start_reset();
+        focus_transfer = -1;
         rst_n = 1'b0;
         rst_running = 1'b1;
         rst_start = cycle;
@@ -793,7 +925,7 @@ module moraine_rast_tb;
     endfunction
 
     function automatic bit stray_allowed();
-        if (model.link_outstanding != 0 || cycle - last_quad_transfer < 4 || cycle - last_tiler_error < 4) begin
+        if (model.link_outstanding != 0 || cycle - last_quad_transfer < 6 || cycle - last_tiler_error < 6) begin
             return 1'b0;
         end
         if (tiler_valid && model.beat_raises_error(tiler_data)) begin
@@ -867,10 +999,10 @@ module moraine_rast_tb;
             match_pulses(pending_done, chain_out[0], "tile done");
             match_pulses(pending_error, chain_out[1], "error");
             if (!history_holds(open_history, chain_out[2])) begin
-                fail($sformatf("chain_out[2] tile open is %b, expected %b", chain_out[2], open_history[(cycle - 2) % 16]));
+                fail($sformatf("chain_out[2] tile open is %b, expected %b", chain_out[2], open_history[(cycle - 1) % 16]));
             end
             if (!history_holds(outstanding_history, chain_out[3])) begin
-                fail($sformatf("chain_out[3] quads outstanding is %b, expected %b", chain_out[3], outstanding_history[(cycle - 2) % 16]));
+                fail($sformatf("chain_out[3] quads outstanding is %b, expected %b", chain_out[3], outstanding_history[(cycle - 1) % 16]));
             end
         end
         if (window && rel >= 3 && chain_out[3:0] !== 4'b0000) begin
@@ -895,7 +1027,7 @@ module moraine_rast_tb;
         if (trigger_kind == TRIGGER_LINK) begin
             bit hit;
             case (trigger_link)
-                TILER: hit = !tiler_valid && tiler_queue.size() > 0 && tiler_gap_left == 0 && tiler_ready === 1'b1 && cycle >= stray_guard_until;
+                TILER: hit = !tiler_valid && stim.tiler_queue.size() > 0 && tiler_gap_left == 0 && tiler_ready === 1'b1 && cycle >= stray_guard_until;
                 QUAD: hit = quad_valid === 1'b1;
                 COLOR: hit = !color_valid && shader_held.size() > 0 && !shader_hold && color_ready === 1'b1;
                 default: hit = l2_valid === 1'b1;
@@ -917,15 +1049,15 @@ module moraine_rast_tb;
         end
         if (!tiler_valid) begin
             if (window) begin
-                tiler_data = beat_tile_begin(pick(0, 255), pick(0, 255), 0, 0, 0);
+                tiler_data = stim.beat_tile_begin(stim.pick(0, 255), stim.pick(0, 255), 0, 0, 0);
                 tiler_valid = 1'b1;
                 tiler_stale = 1'b1;
-            end else if (tiler_queue.size() > 0 && !focus_off(TILER) && cycle >= stray_guard_until && !stray_request) begin
+            end else if (stim.tiler_queue.size() > 0 && !focus_off(TILER) && cycle >= stray_guard_until && !stray_request) begin
                 if (tiler_gap_left > 0 && !(rst_running && rel == 10)) begin
                     tiler_gap_left--;
                 end else if (focus_forced(TILER) || (rst_running && rel == 10) || link_active(TILER)) begin
                     tiler_item_t item;
-                    item = tiler_queue.pop_front();
+                    item = stim.tiler_queue.pop_front();
                     tiler_data = item.data;
                     tiler_valid = 1'b1;
                 end
@@ -987,7 +1119,7 @@ module moraine_rast_tb;
             end else if (shader_held.size() > 0 && !shader_hold && shader_returning && !focus_off(COLOR)
                          && (shader_held[0].due <= cycle || focus_forced(COLOR))) begin
                 if (focus_forced(COLOR) || link_active(COLOR)) begin
-                    color_data = make_color(shader_held[0].quad);
+                    color_data = stim.make_color(shader_held[0].quad);
                     color_valid = 1'b1;
                     color_kind = 0;
                 end
@@ -1008,8 +1140,20 @@ module moraine_rast_tb;
         xfer_quad = quad_valid === 1'b1 && quad_ready;
         xfer_color = color_valid && color_ready === 1'b1;
         xfer_l2 = l2_valid === 1'b1 && l2_ready;
+        if (rst_running && cycle - rst_start <= 1 && focus_link >= 0) begin
+            if (focus_transfer < 0 && ((focus_link == TILER && xfer_tiler) || (focus_link == QUAD && xfer_quad) || (focus_link == COLOR && xfer_color) || (focus_link == L2 && xfer_l2))) begin
+                focus_transfer = cycle - rst_start;
+            end
+        end
         if (xfer_tiler || xfer_quad || xfer_color || xfer_l2) begin
             last_progress = cycle;
+        end
+        if (trace) begin
+            $display("cycle %0d: chain_out[3:0] %b%s%s%s%s", cycle, chain_out[3:0],
+                xfer_tiler ? $sformatf(" tiler type %0d", tiler_data[3:0]) : "",
+                xfer_quad ? $sformatf(" quad %s", model.describe_quad(quad_data)) : "",
+                xfer_color ? $sformatf(" color quad %0d kind %0d", color_data[133:128], color_kind) : "",
+                xfer_l2 ? $sformatf(" l2 %06h", l2_addr) : "");
         end
 
         if (xfer_l2) begin
@@ -1031,14 +1175,14 @@ module moraine_rast_tb;
                 fail("color return accepted in reset");
             end else begin
                 errors_before = model.errors;
-                if (color_mode == COLORS_DIV255 && color_kind == 0) begin
+                if (stim.color_mode == COLORS_DIV255 && color_kind == 0) begin
                     note_dividends(color_data);
                 end
                 model.color_transfer(color_data);
                 if (color_kind == 1) begin
                     strays_sent++;
                     stray_request = 1'b0;
-                    stray_guard_until = cycle + 5;
+                    stray_guard_until = cycle + 7;
                     last_stray = cycle;
                     if (model.errors == errors_before) begin
                         fail("a stray color return was taken as a real one by the model");
@@ -1062,7 +1206,7 @@ module moraine_rast_tb;
                 fail($sformatf("%0d quads outstanding at the shader core, the limit is 64", model.link_outstanding));
             end
             held.quad = quad_data;
-            held.due = cycle + pick(latency_min, latency_max);
+            held.due = cycle + stim.pick(latency_min, latency_max);
             shader_held.push_back(held);
             last_quad_transfer = cycle;
             if (measure_figure && quad_transfers / 64 == 1) begin
@@ -1088,14 +1232,29 @@ module moraine_rast_tb;
                 if (message != "") begin
                     fail(message);
                 end
+                // A two-beat triangle with no tile open may raise its error at
+                // either beat, so its window stays open until the second
                 if (model.plane_due) begin
                     plane_first_cycle = cycle;
+                    if (!model.plane_tile_open) begin
+                        expect_pulse(pending_error, cycle + 1);
+                        pending_error[pending_error.size() - 1].latest = cycle + 100000;
+                        last_tiler_error = cycle;
+                    end
                 end
                 if (model.errors != errors_before) begin
-                    expect_pulse(pending_error, second_beat ? plane_first_cycle + 1 : cycle + 1);
+                    if (second_beat) begin
+                        foreach (pending_error[i]) begin
+                            if (pending_error[i].cause == plane_first_cycle) begin
+                                pending_error[i].latest = cycle + 5;
+                            end
+                        end
+                    end else begin
+                        expect_pulse(pending_error, cycle + 1);
+                    end
                     last_tiler_error = cycle;
                 end
-                tiler_gap_left = tiler_queue.size() > 0 ? tiler_queue[0].gap : 0;
+                tiler_gap_left = stim.tiler_queue.size() > 0 ? stim.tiler_queue[0].gap : 0;
                 if (trigger_kind == TRIGGER_PLANE && model.plane_due) begin
                     start_reset();
                     focus_link = TILER;
@@ -1112,8 +1271,10 @@ module moraine_rast_tb;
         // The block is in reset from the second edge: the work in flight is
         // lost, the tiler restarts and the shader core drops its quads
         if (rst_running && cycle - rst_start == 1) begin
+            beats_at_reset = model.beats.size();
+            quads_at_reset = model.quads.size();
             model.reset();
-            tiler_queue = restart_queue;
+            stim.tiler_queue = restart_queue;
             restart_queue.delete();
             tiler_gap_left = 0;
             shader_held.delete();
@@ -1149,7 +1310,7 @@ module moraine_rast_tb;
     endtask
 
     function automatic bit bench_idle();
-        return tiler_queue.size() == 0 && !tiler_valid && model.idle() && shader_held.size() == 0 && !color_valid
+        return stim.tiler_queue.size() == 0 && !tiler_valid && model.idle() && shader_held.size() == 0 && !color_valid
             && pending_done.size() == 0 && pending_error.size() == 0 && !rst_running && !stray_request;
     endfunction
 
@@ -1164,7 +1325,7 @@ module moraine_rast_tb;
             waited++;
             if (waited > limit) begin
                 fail($sformatf("no idle after %0d cycles: %0d beats to send, %0d quads expected, %0d outstanding, %0d L2 beats expected, %0d held",
-                    limit, tiler_queue.size(), model.quads.size(), model.link_outstanding, model.beats.size(), shader_held.size()));
+                    limit, stim.tiler_queue.size(), model.quads.size(), model.link_outstanding, model.beats.size(), shader_held.size()));
                 $display("BENCH FAIL");
                 $finish;
             end
@@ -1172,7 +1333,7 @@ module moraine_rast_tb;
     endtask
 
     task automatic wait_tiler_below(int count);
-        while (tiler_queue.size() > count) begin
+        while (stim.tiler_queue.size() > count) begin
             @(posedge clk);
         end
     endtask
@@ -1232,7 +1393,7 @@ module moraine_rast_tb;
             rast_model probe;
             logic [255:0] beat;
             probe = new();
-            void'(probe.tiler_beat(beat_tile_begin(1, 2, 24'h123456, 8'h00, 32'h0)));
+            void'(probe.tiler_beat(stim.beat_tile_begin(1, 2, 24'h123456, 8'h00, 32'h0)));
             beat = '0;
             beat[3:0] = 4'd3;
             beat[6:4] = 3'd1;
@@ -1275,25 +1436,25 @@ module moraine_rast_tb;
         quad_mode = QUAD_EVERY_TWO;
         latency_min = 10;
         latency_max = 24;
-        color_mode = COLORS_RANDOM;
-        mask_mode = MASK_FULL;
+        stim.color_mode = COLORS_RANDOM;
+        stim.mask_mode = MASK_FULL;
         measure_figure = 1'b1;
-        s = default_state();
+        s = stim.default_state();
         s.depth_func = LESS;
         s.zpass = INCR;
         s.blend = 1'b1;
-        push_state(s);
+        stim.push_state(s);
         for (int t = 0; t < 8; t++) begin
             triangle_t shape;
-            depth_center = pick(1 << 16, 1 << 23);
-            push_tile_begin(16 + t, 40, 24'hFFFFFF, 8'h00, $urandom);
-            shape = full_tile_triangle();
+            stim.depth_center = stim.pick(1 << 16, 1 << 23);
+            stim.push_tile_begin(16 + t, 40, 24'hFFFFFF, 8'h00, $urandom);
+            shape = stim.full_tile_triangle();
             shape.plane = 1'b1;
-            shape.dzx = pick(-2000, 2000);
-            shape.dzy = pick(-2000, 2000);
-            shape.z0 = longint'(depth_center) * 256;
-            push_triangle(shape);
-            push_tile_end();
+            shape.dzx = stim.pick(-2000, 2000);
+            shape.dzy = stim.pick(-2000, 2000);
+            shape.z0 = longint'(stim.depth_center) * 256;
+            stim.push_triangle(shape);
+            stim.push_tile_end();
         end
         wait_idle();
         if (figure_last <= figure_first) begin
@@ -1303,106 +1464,14 @@ module moraine_rast_tb;
         end
     endtask
 
-    // Overlapping single-pair triangles on a few quads, back to back or a
-    // few cycles apart, with follow-ups that hit a triangle's last word
-    function automatic void push_overlap_tile(int x, int y, int count, int max_gap);
-        state_t s;
-        int targets [3];
-        depth_center = pick(1 << 20, 1 << 23);
-        s = default_state();
-        s.depth_func = pick(0, 3) == 0 ? NOTEQUAL : (chance(50) ? LEQUAL : GREATER);
-        s.stencil_func = chance(50) ? ALWAYS : NOTEQUAL;
-        s.stencil_ref = 8'(pick(0, 3));
-        s.read_mask = chance(50) ? 8'hFF : 8'h03;
-        s.sfail = INCR_WRAP;
-        s.zfail = DECR_WRAP;
-        s.zpass = INCR_WRAP;
-        s.blend = chance(50);
-        push_state(s);
-        push_tile_begin(x, y, 24'(depth_center + 4), 8'(pick(0, 3)), $urandom);
-        targets[0] = pick(1, 63);
-        targets[1] = targets[0] - 1;
-        targets[2] = pick(0, 63);
-        for (int i = 0; i < count; i++) begin
-            int q;
-            int gap;
-            q = targets[pick(0, 2)];
-            gap = chance(40) ? 0 : pick(0, max_gap);
-            if (chance(12) && q % 8 != 0) begin
-                triangle_t wide;
-                wide = blank_triangle();
-                wide.qx0 = q % 8 - 1;
-                wide.qx1 = q % 8;
-                wide.qy0 = q / 8;
-                wide.qy1 = q / 8;
-                push_triangle(near_depth(wide, q, 8), gap);
-                push_triangle(near_depth(pair_triangle(q, chance(50) ? 1 : 3, chance(50)), q, 8), chance(70) ? 0 : 1);
-            end else begin
-                push_triangle(near_depth(pair_triangle(q, pick(0, 3), chance(60)), q, 8), gap);
-            end
-        end
-
-        // Stencil probes, one bit at a time, with writes off
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-            s = default_state();
-            s.depth_write = 1'b0;
-            s.stencil_func = EQUAL;
-            s.stencil_ref = 8'(1 << bit_index);
-            s.read_mask = 8'(1 << bit_index);
-            push_state(s);
-            for (int j = 0; j < 2; j++) begin
-                triangle_t probe;
-                probe = blank_triangle();
-                probe.qx0 = targets[j] % 8;
-                probe.qx1 = targets[j] % 8;
-                probe.qy0 = targets[j] / 8;
-                probe.qy1 = targets[j] / 8;
-                push_triangle(probe);
-            end
-        end
-        s = default_state();
-        s.depth_func = EQUAL;
-        s.depth_write = 1'b0;
-        push_state(s);
-        for (int j = 0; j < 3; j++) begin
-            triangle_t probe;
-            probe = blank_triangle();
-            probe.qx0 = targets[j] % 8;
-            probe.qx1 = targets[j] % 8;
-            probe.qy0 = targets[j] / 8;
-            probe.qy1 = targets[j] / 8;
-            push_triangle(near_depth(probe, targets[j], 8));
-        end
-        push_tile_end();
-    endfunction
-
-    function automatic void push_fill_tile(int x, int y);
-        state_t s;
-        triangle_t t;
-        s = default_state();
-        s.stencil_func = ALWAYS;
-        s.zpass = REPLACE;
-        s.stencil_ref = $urandom;
-        push_state(s);
-        depth_center = pick(0, 1 << 24);
-        push_tile_begin(x, y, $urandom, $urandom, $urandom);
-        t = full_tile_triangle();
-        t.plane = 1'b1;
-        t.dzx = pick(-100, 100);
-        t.dzy = pick(-100, 100);
-        t.z0 = longint'(depth_center) * 256;
-        push_triangle(t);
-        push_tile_end();
-    endfunction
-
     task automatic run_overlap();
         set_links(100, 100, 100, 90);
         latency_min = 4;
         latency_max = 16;
-        mask_mode = MASK_MIXED;
-        push_fill_tile(3, 3);
+        stim.mask_mode = MASK_MIXED;
+        stim.push_fill_tile(3, 3);
         for (int t = 0; t < 5; t++) begin
-            push_overlap_tile(4 + t, 3, 120, 4);
+            stim.push_overlap_tile(4 + t, 3, 120, 4);
         end
         wait_idle();
     endtask
@@ -1412,22 +1481,22 @@ module moraine_rast_tb;
         set_links(100, 100, 100, 80);
         latency_min = 4;
         latency_max = 20;
-        mask_mode = MASK_MIXED;
+        stim.mask_mode = MASK_MIXED;
         for (int t = 0; t < 3; t++) begin
             triangle_t shape;
-            s = random_state();
+            s = stim.random_state();
             s.depth_func = ALWAYS;
             s.stencil_func = ALWAYS;
-            push_state(s);
-            depth_center = pick(1 << 20, 1 << 23);
-            push_tile_begin(100 + t, 7, 24'hFFFFFF, 0, $urandom);
+            stim.push_state(s);
+            stim.depth_center = stim.pick(1 << 20, 1 << 23);
+            stim.push_tile_begin(100 + t, 7, 24'hFFFFFF, 0, $urandom);
             for (int i = 0; i < 6; i++) begin
-                push_triangle(random_triangle());
+                stim.push_triangle(stim.random_triangle());
             end
-            shape = full_tile_triangle();
-            push_triangle(random_depth(shape));
-            push_tile_end();
-            while (!model.tile_live || tiler_queue.size() > 0) begin
+            shape = stim.full_tile_triangle();
+            stim.push_triangle(stim.random_depth(shape));
+            stim.push_tile_end();
+            while (!model.tile_live || stim.tiler_queue.size() > 0) begin
                 @(posedge clk);
             end
             drain_armed = 1'b1;
@@ -1437,7 +1506,7 @@ module moraine_rast_tb;
                 drain_armed = 1'b0;
             end
         end
-        push_random_tile(110, 8, 10, 20);
+        stim.push_random_tile(110, 8, 10, 20);
         wait_idle();
     endtask
 
@@ -1448,16 +1517,16 @@ module moraine_rast_tb;
         set_links(100, 100, 100, 100);
         latency_min = 2;
         latency_max = 8;
-        mask_mode = MASK_MIXED;
-        s = default_state();
+        stim.mask_mode = MASK_MIXED;
+        s = stim.default_state();
         s.blend = 1'b1;
-        push_state(s);
-        depth_center = 1 << 22;
-        push_tile_begin(30, 31, 24'hFFFFFF, 0, $urandom);
+        stim.push_state(s);
+        stim.depth_center = 1 << 22;
+        stim.push_tile_begin(30, 31, 24'hFFFFFF, 0, $urandom);
         for (int i = 0; i < 5; i++) begin
-            push_triangle(random_depth(full_tile_triangle()));
+            stim.push_triangle(stim.random_depth(stim.full_tile_triangle()));
         end
-        push_tile_end();
+        stim.push_tile_end();
         for (int round = 0; round < 3; round++) begin
             shader_hold = 1'b1;
             stable = 0;
@@ -1474,14 +1543,14 @@ module moraine_rast_tb;
             end
             $display("credit: the block stopped issuing at %0d quads outstanding", model.link_outstanding);
             shader_hold = 1'b0;
-            wait_cycles(pick(20, 60));
+            wait_cycles(stim.pick(20, 60));
         end
         wait_idle();
 
         // Stray returns during a resolve and between tiles
         active_percent[L2] = 25;
         for (int t = 0; t < 3; t++) begin
-            push_random_tile(40 + t, 41, 8, 20);
+            stim.push_random_tile(40 + t, 41, 8, 20);
             while (!(model.tile_resolved && model.tile_live && model.beats.size() < 50 && model.beats.size() > 0)) begin
                 @(posedge clk);
             end
@@ -1504,34 +1573,34 @@ module moraine_rast_tb;
         int waited;
         // Traffic first, then the trigger
         for (int t = 0; t < 3; t++) begin
-            push_random_tile(pick(0, 255), pick(0, 255), pick(6, 14), 25);
+            stim.push_random_tile(stim.pick(0, 255), stim.pick(0, 255), stim.pick(6, 14), 25);
         end
         if (kind == TRIGGER_PLANE) begin
             triangle_t shape;
-            shape = random_triangle();
+            shape = stim.random_triangle();
             shape.plane = 1'b1;
-            push_tile_begin(pick(0, 255), pick(0, 255), 24'hFFFFFF, 0, 0);
-            push_triangle(shape, 3);
-            push_tile_end();
+            stim.push_tile_begin(stim.pick(0, 255), stim.pick(0, 255), 24'hFFFFFF, 0, 0);
+            stim.push_triangle(shape, 3);
+            stim.push_tile_end();
         end
-        wait_cycles(pick(30, 300));
+        wait_cycles(stim.pick(30, 300));
         restart_queue.delete();
         begin
             tiler_item_t item;
-            item.data = beat_tile_begin(pick(0, 255), pick(0, 255), $urandom, $urandom, $urandom);
+            item.data = stim.beat_tile_begin(stim.pick(0, 255), stim.pick(0, 255), $urandom, $urandom, $urandom);
             item.gap = 0;
             restart_queue.push_back(item);
         end
-        stray_at_release = chance(50);
+        stray_at_release = stim.chance(50);
         trigger_link = link;
         trigger_phase = phase;
-        trigger_cycle = cycle + pick(0, 200);
+        trigger_cycle = cycle + stim.pick(0, 200);
         trigger_kind = kind;
         waited = 0;
         while (trigger_kind != TRIGGER_NONE) begin
             @(posedge clk);
-            if (tiler_queue.size() < 6) begin
-                push_random_tile(pick(0, 255), pick(0, 255), pick(4, 12), 25);
+            if (stim.tiler_queue.size() < 6) begin
+                stim.push_random_tile(stim.pick(0, 255), stim.pick(0, 255), stim.pick(4, 12), 25);
             end
             waited++;
             if (waited > 6000) begin
@@ -1543,11 +1612,14 @@ module moraine_rast_tb;
         while (rst_running) begin
             @(posedge clk);
         end
+        $display("reset: trigger %0d link %0d phase %0d, rst_n fell at cycle %0d%s, %0d L2 beats and %0d quads were still to come",
+            kind, link, phase, rst_start, focus_transfer >= 0 ? $sformatf(", the link moved on edge %0d after the fall", focus_transfer + 1) : "",
+            beats_at_reset, quads_at_reset);
         // The restarted tile gets some work before the next reset
-        for (int i = 0; i < pick(0, 6); i++) begin
-            push_triangle(random_triangle());
+        for (int i = 0; i < stim.pick(0, 6); i++) begin
+            stim.push_triangle(stim.random_triangle());
         end
-        push_tile_end();
+        stim.push_tile_end();
     endtask
 
     task automatic run_reset();
@@ -1555,7 +1627,7 @@ module moraine_rast_tb;
         set_stalls(1, 5, 30);
         latency_min = 2;
         latency_max = 30;
-        mask_mode = MASK_MIXED;
+        stim.mask_mode = MASK_MIXED;
         for (int link = 0; link < 4; link++) begin
             for (int phase = 0; phase < 3; phase++) begin
                 if (link == QUAD || link == L2) begin
@@ -1570,7 +1642,7 @@ module moraine_rast_tb;
         reset_once(TRIGGER_AT, 0, 0);
         reset_once(TRIGGER_AT, 0, 0);
         wait_idle();
-        push_random_tile(255, 0, 12, 30);
+        stim.push_random_tile(255, 0, 12, 30);
         wait_idle();
     endtask
 
@@ -1578,17 +1650,17 @@ module moraine_rast_tb;
         set_links(100, 100, 100, 100);
         latency_min = 2;
         latency_max = 10;
-        mask_mode = MASK_MIXED;
+        stim.mask_mode = MASK_MIXED;
         quad_mode = QUAD_TOGGLE;
-        push_fill_tile(60, 61);
-        push_overlap_tile(61, 61, 100, 2);
-        push_overlap_tile(62, 61, 100, 2);
+        stim.push_fill_tile(60, 61);
+        stim.push_overlap_tile(61, 61, 100, 2);
+        stim.push_overlap_tile(62, 61, 100, 2);
         wait_idle();
         set_links(90, 90, 90, 90);
         set_stalls(2, 20, 150);
-        push_overlap_tile(63, 61, 100, 2);
-        push_random_tile(64, 61, 16, 20);
-        push_overlap_tile(65, 61, 100, 2);
+        stim.push_overlap_tile(63, 61, 100, 2);
+        stim.push_random_tile(64, 61, 16, 20);
+        stim.push_overlap_tile(65, 61, 100, 2);
         wait_idle();
     endtask
 
@@ -1599,13 +1671,13 @@ module moraine_rast_tb;
         latency_min = 1;
         latency_max = 1;
         shader_batch = 12;
-        color_mode = COLORS_MID_ALPHA;
-        mask_mode = MASK_FULL;
-        s = default_state();
+        stim.color_mode = COLORS_MID_ALPHA;
+        stim.mask_mode = MASK_FULL;
+        s = stim.default_state();
         s.blend = 1'b1;
-        push_state(s);
+        stim.push_state(s);
         for (int t = 0; t < 3; t++) begin
-            push_tile_begin(200 + t, 9, 24'hFFFFFF, 0, $urandom);
+            stim.push_tile_begin(200 + t, 9, 24'hFFFFFF, 0, $urandom);
             for (int group = 0; group < 40; group++) begin
                 int order;
                 int p;
@@ -1613,53 +1685,53 @@ module moraine_rast_tb;
                 int r;
                 triangle_t shape;
                 order = group % 3;
-                p = pick(0, 63);
-                q = (p + pick(1, 62)) % 64;
+                p = stim.pick(0, 63);
+                q = (p + stim.pick(1, 62)) % 64;
                 r = (q + 1) % 64 == p ? (q + 2) % 64 : (q + 1) % 64;
-                shape = blank_triangle();
+                shape = stim.blank_triangle();
                 shape.qx0 = p % 8;
                 shape.qx1 = p % 8;
                 shape.qy0 = p / 8;
                 shape.qy1 = p / 8;
-                push_triangle(shape);
+                stim.push_triangle(shape);
                 if (order >= 1) begin
                     triangle_t other;
-                    other = blank_triangle();
+                    other = stim.blank_triangle();
                     other.qx0 = q % 8;
                     other.qx1 = q % 8;
                     other.qy0 = q / 8;
                     other.qy1 = q / 8;
-                    push_triangle(other);
+                    stim.push_triangle(other);
                 end
                 if (order == 2) begin
                     triangle_t other;
-                    other = blank_triangle();
+                    other = stim.blank_triangle();
                     other.qx0 = r % 8;
                     other.qx1 = r % 8;
                     other.qy0 = r / 8;
                     other.qy1 = r / 8;
-                    push_triangle(other);
+                    stim.push_triangle(other);
                 end
-                shape.tag = 16'(tag_next);
-                tag_next++;
-                push_triangle(shape);
+                shape.tag = 16'(stim.tag_next);
+                stim.tag_next++;
+                stim.push_triangle(shape);
             end
-            push_tile_end();
+            stim.push_tile_end();
         end
         wait_idle();
-        mask_mode = MASK_MIXED;
-        color_mode = COLORS_RANDOM;
-        push_tile_begin(210, 9, 24'hFFFFFF, 0, $urandom);
+        stim.mask_mode = MASK_MIXED;
+        stim.color_mode = COLORS_RANDOM;
+        stim.push_tile_begin(210, 9, 24'hFFFFFF, 0, $urandom);
         for (int i = 0; i < 60; i++) begin
             triangle_t shape;
-            shape = blank_triangle();
-            shape.qx0 = pick(0, 1);
+            shape = stim.blank_triangle();
+            shape.qx0 = stim.pick(0, 1);
             shape.qx1 = shape.qx0;
             shape.qy0 = 0;
             shape.qy1 = 0;
-            push_triangle(shape);
+            stim.push_triangle(shape);
         end
-        push_tile_end();
+        stim.push_tile_end();
         wait_idle();
     endtask
 
@@ -1671,11 +1743,11 @@ module moraine_rast_tb;
         set_links(100, 100, 100, 100);
         latency_min = 2;
         latency_max = 6;
-        color_mode = COLORS_DIV255;
-        mask_mode = MASK_FULL;
-        s = default_state();
+        stim.color_mode = COLORS_DIV255;
+        stim.mask_mode = MASK_FULL;
+        s = stim.default_state();
         s.blend = 1'b1;
-        push_state(s);
+        stim.push_state(s);
         foreach (dividend_seen[i]) dividend_seen[i] = 1'b0;
         for (int t = 0; t < 86; t++) begin
             bit [31:0] clear;
@@ -1686,9 +1758,9 @@ module moraine_rast_tb;
             end
             clear[31:24] = $urandom;
             wait_tiler_below(8);
-            push_tile_begin(t, 255 - t, 24'hFFFFFF, 0, clear);
-            push_triangle(full_tile_triangle());
-            push_tile_end();
+            stim.push_tile_begin(t, 255 - t, 24'hFFFFFF, 0, clear);
+            stim.push_triangle(stim.full_tile_triangle());
+            stim.push_tile_end();
         end
         wait_idle(200000);
         missing = 0;
@@ -1708,10 +1780,10 @@ module moraine_rast_tb;
         set_links(100, 90, 100, 90);
         latency_min = 20;
         latency_max = 40;
-        mask_mode = MASK_MIXED;
+        stim.mask_mode = MASK_MIXED;
         for (int t = 0; t < 3; t++) begin
-            depth_center = pick(1 << 20, 1 << 23);
-            push_tile_begin(70 + t, 71, 24'(depth_center + 2000), 8'(pick(0, 3)), $urandom);
+            stim.depth_center = stim.pick(1 << 20, 1 << 23);
+            stim.push_tile_begin(70 + t, 71, 24'(stim.depth_center + 2000), 8'(stim.pick(0, 3)), $urandom);
             for (int i = 0; i < 48; i++) begin
                 state_t s;
                 int step;
@@ -1719,36 +1791,36 @@ module moraine_rast_tb;
                 s.depth_func = 3'(step);
                 s.depth_write = step % 3 != 2;
                 s.stencil_func = 3'(step / 8 + step);
-                s.stencil_ref = 8'(pick(0, 4));
-                s.read_mask = chance(70) ? 8'hFF : 8'h03;
-                s.write_mask = chance(60) ? 8'hFF : 8'($urandom);
-                s.sfail = 3'(step);
-                s.zfail = 3'(step + 3);
-                s.zpass = 3'(step + 6);
+                s.stencil_ref = 8'(stim.pick(0, 4));
+                s.read_mask = stim.chance(70) ? 8'hFF : 8'h03;
+                s.write_mask = stim.chance(60) ? 8'hFF : 8'($urandom);
+                s.sfail = 3'(step + step / 8 * 3);
+                s.zfail = 3'(step * 3 + step / 8 + 3);
+                s.zpass = 3'(step * 5 + step / 8 * 7 + 6);
                 s.blend = step % 2;
-                push_state(s);
-                for (int j = 0; j < pick(1, 2); j++) begin
+                stim.push_state(s);
+                for (int j = 0; j < stim.pick(1, 2); j++) begin
                     triangle_t shape;
                     longint x [3];
                     longint y [3];
                     for (int v = 0; v < 3; v++) begin
-                        x[v] = pick(-40, 100);
-                        y[v] = pick(-40, 70);
+                        x[v] = stim.pick(-40, 100);
+                        y[v] = stim.pick(-40, 70);
                     end
-                    shape = from_vertices(x[0], y[0], x[1], y[1], x[2], y[2]);
-                    if (chance(30)) begin
-                        shape = full_tile_triangle();
+                    shape = stim.from_vertices(x[0], y[0], x[1], y[1], x[2], y[2]);
+                    if (stim.chance(30)) begin
+                        shape = stim.full_tile_triangle();
                         shape.qx1 = 2;
                         shape.qy1 = 1;
                     end
                     shape.plane = 1'b1;
-                    shape.dzx = pick(-8, 8);
-                    shape.dzy = pick(-8, 8);
-                    shape.z0 = longint'(depth_center + pick(-4, 4)) * 256;
-                    push_triangle(shape);
+                    shape.dzx = stim.pick(-8, 8);
+                    shape.dzy = stim.pick(-8, 8);
+                    shape.z0 = longint'(stim.depth_center + stim.pick(-4, 4)) * 256;
+                    stim.push_triangle(shape);
                 end
             end
-            push_tile_end();
+            stim.push_tile_end();
         end
         wait_idle();
         for (int slot = 0; slot < 3; slot++) begin
@@ -1772,59 +1844,59 @@ module moraine_rast_tb;
         set_links(100, 100, 100, 100);
         latency_min = 2;
         latency_max = 10;
-        mask_mode = MASK_MIXED;
+        stim.mask_mode = MASK_MIXED;
 
         // Nothing open
-        shape = random_triangle();
+        shape = stim.random_triangle();
         shape.plane = 1'b0;
-        push_triangle(shape, 4);
+        stim.push_triangle(shape, 4);
         shape.plane = 1'b1;
-        push(beat_triangle(shape), 4);
-        beat = beat_plane(shape);
+        stim.push(stim.beat_triangle(shape), 4);
+        beat = stim.beat_plane(shape);
         beat[3:0] = 4'd1;
-        push(beat, 0);
-        push_tile_end(4);
+        stim.push(beat, 0);
+        stim.push_tile_end(4);
         for (int type_code = 0; type_code < 16; type_code++) begin
             if (type_code == 0 || type_code >= 6) begin
-                beat = random_bits();
+                beat = stim.random_bits();
                 beat[3:0] = 4'(type_code);
-                push(beat, 4);
+                stim.push(beat, 4);
             end
         end
-        s = random_state();
-        push_state(s, 4);
+        s = stim.random_state();
+        stim.push_state(s, 4);
 
         // An open tile: TILE_BEGIN again and unknown types change nothing
-        depth_center = 1 << 22;
-        push_tile_begin(12, 34, 24'hFFFFFF, 0, 32'h80402010, 4);
-        push(beat_tile_begin(99, 98, 24'h000000, 8'hFF, 32'hFFFFFFFF), 4);
+        stim.depth_center = 1 << 22;
+        stim.push_tile_begin(12, 34, 24'hFFFFFF, 0, 32'h80402010, 4);
+        stim.push(stim.beat_tile_begin(99, 98, 24'h000000, 8'hFF, 32'hFFFFFFFF), 4);
         for (int i = 0; i < 6; i++) begin
-            push_triangle(random_triangle(), 0);
-            beat = random_bits();
-            beat[3:0] = 4'(pick(6, 15));
-            push(beat, 4);
+            stim.push_triangle(stim.random_triangle(), 0);
+            beat = stim.random_bits();
+            beat[3:0] = 4'(stim.pick(6, 15));
+            stim.push(beat, 4);
         end
-        push_tile_end(4);
-        shape = random_triangle();
+        stim.push_tile_end(4);
+        shape = stim.random_triangle();
         shape.plane = 1'b0;
-        push_triangle(shape, 4);
-        push_tile_end(4);
+        stim.push_triangle(shape, 4);
+        stim.push_tile_end(4);
         wait_idle();
 
         // Back to back
         for (int i = 0; i < 8; i++) begin
-            beat = random_bits();
-            beat[3:0] = 4'(i % 2 == 0 ? 0 : pick(6, 15));
-            push(beat, 0);
+            beat = stim.random_bits();
+            beat[3:0] = 4'(i % 2 == 0 ? 0 : stim.pick(6, 15));
+            stim.push(beat, 0);
         end
         for (int i = 0; i < 4; i++) begin
-            push_tile_end(0);
+            stim.push_tile_end(0);
         end
         wait_idle();
 
         // Strays, during a resolve and with nothing in flight
         active_percent[L2] = 20;
-        push_random_tile(13, 34, 10, 30);
+        stim.push_random_tile(13, 34, 10, 30);
         while (!(model.tile_resolved && model.tile_live && model.beats.size() < 56 && model.beats.size() > 0)) begin
             @(posedge clk);
         end
@@ -1832,10 +1904,10 @@ module moraine_rast_tb;
         while (stray_request) begin
             @(posedge clk);
         end
-        shape = random_triangle();
+        shape = stim.random_triangle();
         shape.plane = 1'b1;
-        push_triangle(shape, 4);
-        push_tile_end(4);
+        stim.push_triangle(shape, 4);
+        stim.push_tile_end(4);
         wait_idle();
         for (int i = 0; i < 3; i++) begin
             stray_request = 1'b1;
@@ -1844,7 +1916,7 @@ module moraine_rast_tb;
             end
         end
         active_percent[L2] = 100;
-        push_random_tile(14, 34, 6, 30);
+        stim.push_random_tile(14, 34, 6, 30);
         wait_idle();
         errors_expected = 3 + 11 + 1 + 6 + 2 + 8 + 4 + 2 + 1 + 3;
         if (model.errors != errors_expected) begin
@@ -1859,23 +1931,23 @@ module moraine_rast_tb;
         set_stalls(1, 5, 60);
         latency_min = 1;
         latency_max = 40;
-        mask_mode = MASK_MIXED;
+        stim.mask_mode = MASK_MIXED;
 
         // Round trip at the last tile and quad
-        depth_center = 1 << 23;
-        push_tile_begin(255, 255, 24'hFFFFFF, 8'hA5, $urandom);
-        shape = blank_triangle();
+        stim.depth_center = 1 << 23;
+        stim.push_tile_begin(255, 255, 24'hFFFFFF, 8'hA5, $urandom);
+        shape = stim.blank_triangle();
         shape.qx0 = 7;
         shape.qy0 = 7;
-        push_triangle(random_depth(shape));
-        push_tile_end();
+        stim.push_triangle(stim.random_depth(shape));
+        stim.push_tile_end();
         for (int t = 0; t < 14; t++) begin
             wait_tiler_below(30);
-            set_links(pick(40, 100), pick(30, 100), pick(40, 100), pick(30, 100));
+            set_links(stim.pick(40, 100), stim.pick(30, 100), stim.pick(40, 100), stim.pick(30, 100));
             if (t % 4 == 3) begin
                 quad_mode = QUAD_TOGGLE;
             end
-            push_random_tile(t == 5 ? 0 : pick(0, 255), t == 5 ? 0 : pick(0, 255), pick(8, 30), 30);
+            stim.push_random_tile(t == 5 ? 0 : stim.pick(0, 255), t == 5 ? 0 : stim.pick(0, 255), stim.pick(8, 30), 30);
         end
         wait_idle();
     endtask
@@ -1919,8 +1991,6 @@ module moraine_rast_tb;
         shader_hold = 1'b0;
         shader_batch = 0;
         shader_returning = 1'b0;
-        color_mode = COLORS_RANDOM;
-        mask_mode = MASK_FULL;
         color_kind = 0;
         stray_request = 1'b0;
         stray_guard_until = 0;
@@ -1946,6 +2016,9 @@ module moraine_rast_tb;
         focus_on = 0;
         stray_at_release = 1'b0;
         resets_done = 0;
+        focus_transfer = -1;
+        beats_at_reset = 0;
+        quads_at_reset = 0;
         events_quiet_until = 0;
         for (int i = 0; i < 16; i++) begin
             open_history[i] = 1'b0;
@@ -1959,17 +2032,15 @@ module moraine_rast_tb;
         figure_first = 0;
         figure_last = 0;
         measure_figure = 1'b0;
-        tag_next = 1;
-        tile_x_now = 0;
-        tile_y_now = 0;
-        depth_center = 1 << 23;
         resolve_count = 0;
         model = new();
+        stim = new();
 
         // Power-on reset, held for the minimum eight edges
         rst_running = 1'b1;
         rst_start = 1;
 
+        trace = $test$plusargs("trace");
         if (!$value$plusargs("period_ns=%f", period_ns)) begin
             period_ns = 0.943;
         end
