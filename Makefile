@@ -20,8 +20,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
 FLOW_TCL := $(wildcard flow/*.tcl)
+# Hooks of the later stages leave the earlier stages' hashes alone
+LATE_TCL := $(wildcard flow/cts_*.tcl flow/route_*.tcl flow/final_*.tcl)
+EARLY_TCL := $(filter-out $(LATE_TCL),$(FLOW_TCL))
 
-.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-fault place-picture FORCE
+.PHONY: synth floorplan place cts grt route final ci-place check-floorplan check-floorplan-fault place-picture FORCE
 
 # Stages run again when the content of their inputs changes. Each stamp's
 # .hash file is rewritten only when the hash of its inputs differs.
@@ -38,10 +41,19 @@ $(STAMPS)/synth.hash: FORCE
 	$(call content_hash,$@,constraints/moraine_rast.sdc)
 
 $(STAMPS)/floorplan.hash: FORCE
-	$(call content_hash,$@,flow/config.mk flow/moraine_rast.pins $(FLOW_TCL))
+	$(call content_hash,$@,flow/config.mk flow/moraine_rast.pins $(EARLY_TCL))
 
 $(STAMPS)/place.hash: FORCE
-	$(call content_hash,$@,flow/config.mk $(FLOW_TCL))
+	$(call content_hash,$@,flow/config.mk $(EARLY_TCL))
+
+$(STAMPS)/cts.hash: FORCE
+	$(call content_hash,$@,flow/config_late.mk $(wildcard flow/cts_*.tcl))
+
+$(STAMPS)/grt.hash: FORCE
+	$(call content_hash,$@,$(wildcard flow/route_*.tcl))
+
+$(STAMPS)/final.hash: FORCE
+	$(call content_hash,$@,$(wildcard flow/final_*.tcl))
 
 $(STAMPS)/yosys.done: $(STAMPS)/yosys.hash
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -64,11 +76,37 @@ $(STAMPS)/place.done: $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	@touch $@
 
+# Clock tree, with the macro clock taps and repair in its hooks
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
+	$(ORFS) do-4_1_cts do-4_cts
+	@touch $@
+
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.hash
+	$(ORFS) do-5_1_grt
+	@touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# Density fill, the final database and reports, and the GDS
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@touch $@
+
 synth: $(STAMPS)/synth.done
 
 floorplan: $(STAMPS)/floorplan.done
 
 place: $(STAMPS)/place.done
+
+cts: $(STAMPS)/cts.done
+
+grt: $(STAMPS)/grt.done
+
+route: $(STAMPS)/route.done
+
+final: $(STAMPS)/final.done
 
 # Through global placement, for CI: the SDC in every mode, macros, supplies
 ci-place: $(STAMPS)/global_place.done
@@ -97,3 +135,5 @@ place-picture: $(STAMPS)/place.done
 	RAST_DB=$(RESULTS)/3_place.odb RAST_BOXES=$(FLOW_WORK)/place_boxes.txt $(OPENROAD) flow/picture.tcl
 	klayout -zz -rd boxes=$(FLOW_WORK)/place_boxes.txt -rd image=$(FLOW_WORK)/place.png -r flow/picture.py
 include verify.mk
+# Own checks and hand-off views
+include $(sort $(wildcard mk/*.mk))

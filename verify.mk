@@ -10,7 +10,7 @@ bench:
 
 # The README's test command
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 	$(MAKE) ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
 	$(MAKE) check-floorplan

@@ -75,6 +75,12 @@ if {$test_clock} {
 
     set_input_delay {*}$outside -max 470 $control_inputs
     set_input_delay {*}$outside -min 0 $control_inputs
+    if {$mode eq "flow"} {
+        # The flow times the free scan controls only so that shift paths get
+        # hold repair. Their real budget is half the 5 ns scan period, so the
+        # enable's tree is not held to the west edge's 470 ps here.
+        set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+    }
     set_output_delay {*}$outside -max 470 $control_outputs
     set_output_delay {*}$outside -min 0 $control_outputs
 }

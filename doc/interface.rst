@@ -435,13 +435,13 @@ samples, ``(c0 + c1 + c2 + c3 + 2) >> 2``.
      - tile y
    * - ``l2_last``
      -
-     - 1 on the beat of quad 63
+     - 1 on the beat of quad 63, and 0 while ``l2_valid`` is low
 
 The block offers at most one beat every two cycles, so a tile takes at least
 128 cycles. Once TILE_END has been transferred, ``tiler_ready`` stays low until
 the tile's last L2 beat has been accepted, so the next TILE_BEGIN (or any other
-packet) waits at the port. A TILE_END that is a protocol error reopens the port
-when it is dropped.
+packet) waits at the port. A TILE_END that is a protocol error does not close
+the port.
 
 Event chain
 -----------

@@ -98,20 +98,30 @@ the raster's op register.
 
 An op issued ``d`` cycles after another op on the same word reads a stale word
 and a stale flag for ``d`` = 1, 2 and 3, because the macro's read on the edge
-of a write returns the old word. Cycle 2 therefore takes, for each sample, the
-first of these that applies:
+of a write returns the old word. For each sample the op must see the first of
+these that applies:
 
-1. the youngest of the three in-flight results (the result register and two
-   delay registers behind it) whose write mask covers the sample,
+1. the youngest in-flight result whose write mask covers the sample,
 2. the clear depth and stencil, where the word's registered flag is clear,
 3. the registered read data.
 
+The work is split so that cycle 2 holds a single select. In cycle 1 the ops
+two and three ahead already sit in the result register and the delay register
+behind it, so their samples are merged with the read data or the clear value
+there (a 2:1 priority, then the flag). The stencil increment and decrement of
+the merged sample and its byte-wise depth compares are formed in cycle 1 as
+well, because their carry chains would not fit behind the cycle 2 select. The
+op one ahead is still in cycle 2 during our cycle 1, and during our cycle 2 its
+result is in the result register. Its write keeps either its own depth or the
+one it read, so our cycle 1 compares against both, and cycle 2 picks the
+result register's sample where its mask covers ours and the merged sample
+otherwise. The address matches against the ops ahead are registered at the end
+of cycle 0, so cycle 1 only masks them with the write masks.
+
 An op first touches a word when the flag is clear and no in-flight result
 covers it. It then writes the whole word, with the clear value in a sample
-that it does not update. Otherwise it writes only its covered samples. The
-forward selects are decoded in cycle 1 from registered addresses, so cycle 2
-holds only the select, the compare and the merge. Nothing stalls cycles 1 to
-3 once an op is issued.
+that it does not update. Otherwise it writes only its covered samples. Nothing
+stalls cycles 1 to 3 once an op is issued.
 
 Internal interfaces
 -------------------

@@ -85,3 +85,8 @@ export RAST_CHECK_EAST_FILL = 0.05 0.80
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(RAST_FLOW)/final_report_pre.tcl
+
+
+# Clock tree, routing and finishing settings live apart, so that editing them
+# leaves the hashes of the earlier stages alone
+include $(RAST_FLOW)/config_late.mk

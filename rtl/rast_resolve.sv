@@ -185,6 +185,8 @@ module rast_resolve (
     end
 
     assign l2_addr = {tile_y, tile_x, l2_quad};
-    assign l2_last = &l2_quad;
+    // The quad register has no reset, so the flag is qualified with valid to
+    // stay known from reset to the first beat
+    assign l2_last = l2_valid & (&l2_quad);
 
 endmodule

@@ -1,0 +1,29 @@
+# Moraine-RAST on ASAP7, settings of the clock tree and later stages
+
+# Clock tree
+# The tree is BUFx12 from the root down, with wires estimated on M5 in
+# cts_pre.tcl. The buffers are SLVT because an LVT tree put the flops at
+# 329 to 416 ps at SS, about ten stages of 40 ps, over the 350 ps target.
+# The builder delays the free register tree to match the gated branches
+# behind the clock gates, and at full weight it overshot: five delay buffers
+# (100 ps) put the free flops at 314 to 376 ps against 286 to 351 behind the
+# gates. At 0.7 it adds about 70 ps.
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets -delay_buffer_derate 0.7
+export MIN_CLK_ROUTING_LAYER = M5
+export RAST_CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(RAST_FLOW)/cts_pre.tcl
+# The macro clock pins hang on a tap this far (ps) ahead of the flops' mean
+export RAST_MACRO_CLOCK_LEAD = 40
+# Taps are searched among tree nets driven from within this distance (um)
+export RAST_MACRO_CLOCK_REACH = 30
+# Each macro's clock pins get a buffer of their own, first guessed at this delay (ps)
+export RAST_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export RAST_MACRO_CLOCK_BUFFER_DELAY = 30
+# Port budgets follow the tree, so repair runs in the POST hook after the SDC
+# has been read again with the tree built
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RAST_FLOW)/cts_post.tcl
+# Hold is repaired with a few ps to spare for the column's flat timing,
+# setup with some for the wires that routing adds
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 10

@@ -1,0 +1,212 @@
+# Macro clock taps, then timing repair against the built tree
+source $::env(RAST_FLOW_DIR)/rast.tcl
+
+set block [rast::block]
+
+# Port budgets count from the tree's mean arrival, so the SDC is read again
+set ::clock_tree_built 1
+source $::env(RAST_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest clock arrival (ps) at a pin, over the corners. Timing must be
+# up to date, since the path iterator does not start a search.
+proc rast::arrival {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        return ""
+    }
+    set arrival ""
+    foreach vertex [$pin vertices] {
+        set iterator [$vertex path_iterator rise max]
+        while {[$iterator has_next]} {
+            set value [sta::time_sta_ui [[$iterator next] arrival]]
+            if {$arrival eq "" || $value > $arrival} {
+                set arrival $value
+            }
+        }
+        $iterator finish
+    }
+    return $arrival
+}
+
+proc rast::pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Flop arrivals
+report_worst_slack -max
+set flop_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $rast::macro_master} {
+        continue
+    }
+    set arrival [rast::arrival [get_full_name $pin]]
+    if {$arrival eq ""} {
+        utl::error FLW 932 "[get_full_name $pin] has no clock arrival"
+    }
+    lappend flop_arrivals $arrival
+}
+set flop_count [llength $flop_arrivals]
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / $flop_count}]
+set lead [rast::setting RAST_MACRO_CLOCK_LEAD 40]
+set target [expr {$flop_mean - $lead}]
+utl::info FLW 933 [format "%d flops, mean clock arrival %.1f ps, macro target %.1f ps" $flop_count $flop_mean $target]
+
+# Nets of the free tree, reached from the clock port through buffers only.
+# A tap behind a clock gate would stop the macro's clock with the gate.
+set free_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend free_nets $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+
+# Candidate taps: free nets driven by a buffer, with the mean clock arrival
+# at their loads and the place of their driver
+set taps {}
+foreach net $free_nets {
+    set driver ""
+    set load_arrivals {}
+    foreach iterm [$net getITerms] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set arrival [rast::arrival $name]
+            if {$arrival ne ""} {
+                lappend load_arrivals $arrival
+            }
+        }
+    }
+    if {$driver eq "" || [llength $load_arrivals] == 0} {
+        continue
+    }
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$load_arrivals] / [llength $load_arrivals]}]
+    lappend taps [list $net $mean {*}[rast::pin_xy $driver]]
+}
+utl::info FLW 934 "[llength $taps] nets of the tree can serve as taps"
+
+# Each macro gets a buffer beside its clock pins, since the two pins load a
+# net with 50 fF. The buffer's input goes on the free net, driven from near
+# the macro, whose loads see the target arrival less the buffer's own delay.
+# Two more rounds correct that delay for each macro from its measured value.
+set reach [rast::dbu_of [rast::setting RAST_MACRO_CLOCK_REACH 30]]
+set halo [rast::dbu_of [expr {[rast::setting RAST_HALO_PINS 2] + 0.5}]]
+set tap_master [[ord::get_db] findMaster [rast::setting RAST_MACRO_CLOCK_BUFFER BUFx12_ASAP7_75t_SL]]
+
+proc rast::choose_tap {taps x y reach wanted} {
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
+            continue
+        }
+        set error [expr {abs($arrival - $wanted)}]
+        if {$error < $best_error} {
+            set best $tap
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+set macros {}
+foreach unit {u_depth u_blend} {
+    foreach inst [rast::wall $unit] {
+        lappend macros $inst
+    }
+}
+
+set index 0
+foreach inst $macros {
+    lassign [rast::pin_xy [$inst findITerm wclk]] x y
+    lassign [rast::box $inst] x0 y0 x1 y1
+    if {abs($x - $x0) < abs($x - $x1)} {
+        set buffer_x [expr {$x0 - $halo - [$tap_master getWidth]}]
+    } else {
+        set buffer_x [expr {$x1 + $halo}]
+    }
+    set buffer [odb::dbInst_create $block $tap_master "rast_macro_clock_tap_$index"]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "rast_macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach name {wclk rclk} {
+        [$inst findITerm $name] connect $net
+    }
+    dict set tap_buffer $inst $buffer
+    dict set buffer_delay $inst [rast::setting RAST_MACRO_CLOCK_BUFFER_DELAY 30]
+    incr index
+}
+detailed_placement
+
+for {set round 0} {$round < 3} {incr round} {
+    foreach inst $macros {
+        lassign [rast::pin_xy [$inst findITerm wclk]] x y
+        set wanted [expr {$target - [dict get $buffer_delay $inst]}]
+        set tap [rast::choose_tap $taps $x $y $reach $wanted]
+        if {$tap eq ""} {
+            set tap [rast::choose_tap $taps $x $y [expr {3 * $reach}] $wanted]
+        }
+        if {$tap eq ""} {
+            utl::error FLW 935 "no clock tap near [$inst getName]"
+        }
+        set input [[dict get $tap_buffer $inst] findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [lindex $tap 0]
+        dict set chosen $inst $tap
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+    foreach inst $macros {
+        set arrival [rast::arrival "[$inst getName]/wclk"]
+        if {$arrival eq ""} {
+            utl::error FLW 936 "[$inst getName]/wclk has no clock arrival after tapping"
+        }
+        dict set buffer_delay $inst [expr {$arrival - [lindex [dict get $chosen $inst] 1]}]
+    }
+}
+
+foreach inst $macros {
+    lassign [dict get $chosen $inst] net tap_arrival
+    foreach name {wclk rclk} {
+        set arrival [rast::arrival "[$inst getName]/$name"]
+        utl::info FLW 937 [format "%s/%s: clock arrival %.1f ps, %.1f ps from the flop mean (tap %s, loads at %.1f ps)" \
+            [$inst getName] $name $arrival [expr {$arrival - $flop_mean}] [$net getName] $tap_arrival]
+    }
+}
+global_connect
+
+# Setup and hold repair with the tree in place
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
