@@ -40,6 +40,7 @@ package rast_bench_pkg;
     localparam bit [2:0] KEEP = 3'd0;
     localparam bit [2:0] REPLACE = 3'd2;
     localparam bit [2:0] INCR = 3'd3;
+    localparam bit [2:0] INVERT = 3'd5;
     localparam bit [2:0] INCR_WRAP = 3'd6;
     localparam bit [2:0] DECR_WRAP = 3'd7;
 
@@ -581,6 +582,7 @@ package rast_bench_pkg;
         function void push_overlap_tile(int x, int y, int count, int max_gap);
             state_t s;
             int targets [3];
+            int probed [$];
             depth_center = pick(1 << 20, 1 << 23);
             s = default_state();
             s.depth_func = pick(0, 3) == 0 ? NOTEQUAL : (chance(50) ? LEQUAL : GREATER);
@@ -615,7 +617,32 @@ package rast_bench_pkg;
                 end
             end
 
-            // Stencil probes, one bit at a time, with writes off
+            probed.push_back(targets[0]);
+            probed.push_back(targets[1]);
+            push_stencil_probes(probed);
+            s = default_state();
+            s.depth_func = EQUAL;
+            s.depth_write = 1'b0;
+            push_state(s);
+            for (int j = 0; j < 3; j++) begin
+                push_triangle(near_depth(quad_triangle(targets[j]), targets[j], 8));
+            end
+            push_tile_end();
+        endfunction
+
+        function triangle_t quad_triangle(int q);
+            triangle_t t;
+            t = blank_triangle();
+            t.qx0 = q % 8;
+            t.qx1 = q % 8;
+            t.qy0 = q / 8;
+            t.qy1 = q / 8;
+            return t;
+        endfunction
+
+        // Stencil probes, one bit at a time, with writes off
+        function void push_stencil_probes(int quads [$]);
+            state_t s;
             for (int bit_index = 0; bit_index < 8; bit_index++) begin
                 s = default_state();
                 s.depth_write = 1'b0;
@@ -623,28 +650,89 @@ package rast_bench_pkg;
                 s.stencil_ref = 8'(1 << bit_index);
                 s.read_mask = 8'(1 << bit_index);
                 push_state(s);
-                for (int j = 0; j < 2; j++) begin
-                    triangle_t probe;
-                    probe = blank_triangle();
-                    probe.qx0 = targets[j] % 8;
-                    probe.qx1 = targets[j] % 8;
-                    probe.qy0 = targets[j] / 8;
-                    probe.qy1 = targets[j] / 8;
-                    push_triangle(probe);
+                foreach (quads[j]) begin
+                    push_triangle(quad_triangle(quads[j]));
                 end
             end
+        endfunction
+
+        // Ops that meet on one word at distance 1 to 3, all at exactly the
+        // stored depth. A band triangle that fails its depth test ends on quad
+        // q, and the op behind it compares equal against the depth it kept, in
+        // every lane of the band. Each op steps or inverts the stencil it is
+        // handed, so a stale forward shows up in the probes at the end.
+        function void push_forward_tile(int x, int y, bit [2:0] func);
+            state_t s;
+            int targets [$];
+            bit [23:0] miss;
+            depth_center = pick(1 << 20, 1 << 23);
+            miss = 24'(func == GEQUAL ? depth_center - 1 : depth_center + 1);
+            s = default_state();
+            s.depth_func = func;
+            s.zfail = INCR_WRAP;
+            s.zpass = INVERT;
+            s.blend = chance(50);
+            push_state(s);
+            push_tile_begin(x, y, 24'(depth_center), 8'($urandom), $urandom);
+            while (targets.size() < 4) begin
+                int q;
+                q = 8 * pick(0, 7) + pick(2, 7);
+                if (!(q inside {targets})) begin
+                    targets.push_back(q);
+                end
+            end
+            for (int round = 0; round < 3; round++) begin
+                foreach (targets[j]) begin
+                    int q;
+                    q = targets[j];
+                    for (int band = 0; band < 4; band++) begin
+                        triangle_t ahead;
+                        triangle_t behind;
+
+                        // Distance 1 on the band's word
+                        ahead = pair_triangle(q, band, 1'b0);
+                        ahead.qx0 = pick(0, q % 8 - 2);
+                        ahead.z = miss;
+                        behind = pair_triangle(q, band, 1'b0);
+                        behind.z = 24'(depth_center);
+                        push_triangle(ahead);
+                        push_triangle(behind);
+
+                        // Distance 3, the triangle setup interval
+                        if (chance(50)) begin
+                            behind = pair_triangle(q, band, chance(30));
+                            behind.z = 24'(depth_center);
+                            push_triangle(behind);
+                        end
+                    end
+
+                    // Distance 2 on both words of the quad
+                    begin
+                        triangle_t ahead;
+                        triangle_t behind;
+                        ahead = blank_triangle();
+                        ahead.qx0 = pick(0, q % 8 - 1);
+                        ahead.qx1 = q % 8;
+                        ahead.qy0 = q / 8;
+                        ahead.qy1 = q / 8;
+                        ahead.z = miss;
+                        behind = quad_triangle(q);
+                        behind.z = 24'(depth_center);
+                        push_triangle(ahead);
+                        push_triangle(behind);
+                    end
+                end
+            end
+            push_stencil_probes(targets);
             s = default_state();
             s.depth_func = EQUAL;
             s.depth_write = 1'b0;
             push_state(s);
-            for (int j = 0; j < 3; j++) begin
+            foreach (targets[j]) begin
                 triangle_t probe;
-                probe = blank_triangle();
-                probe.qx0 = targets[j] % 8;
-                probe.qx1 = targets[j] % 8;
-                probe.qy0 = targets[j] / 8;
-                probe.qy1 = targets[j] / 8;
-                push_triangle(near_depth(probe, targets[j], 8));
+                probe = quad_triangle(targets[j]);
+                probe.z = 24'(depth_center);
+                push_triangle(probe);
             end
             push_tile_end();
         endfunction
@@ -937,6 +1025,7 @@ module moraine_rast_tb;
     always @(negedge clk) begin
         int rel;
         bit window;
+        bit power_on;
         bit xfer_tiler;
         bit xfer_quad;
         bit xfer_color;
@@ -947,6 +1036,10 @@ module moraine_rast_tb;
         cycle++;
         rel = rst_running ? cycle - rst_start : -1;
         window = rst_running && rel >= 2 && rel <= 9;
+
+        // Until the power-on reset has acted, the handshake outputs show the
+        // flip-flops' starting values, so the bench offers them no transfer
+        power_on = rst_running && resets_done == 0 && rel < 2;
 
         // A beat that transferred at the last edge leaves the link now
         if (tiler_taken) begin
@@ -1075,7 +1168,7 @@ module moraine_rast_tb;
         end
         if (window || focus_forced(QUAD)) begin
             quad_ready = 1'b1;
-        end else if (focus_off(QUAD) || quad_hold_low > 0 || stray_request || cycle < stray_guard_until) begin
+        end else if (power_on || focus_off(QUAD) || quad_hold_low > 0 || stray_request || cycle < stray_guard_until) begin
             quad_ready = 1'b0;
             if (quad_hold_low > 0) begin
                 quad_hold_low--;
@@ -1129,7 +1222,7 @@ module moraine_rast_tb;
         // L2 link
         if (window || focus_forced(L2)) begin
             l2_ready = 1'b1;
-        end else if (focus_off(L2)) begin
+        end else if (power_on || focus_off(L2)) begin
             l2_ready = 1'b0;
         end else begin
             l2_ready = link_active(L2);
@@ -1473,6 +1566,9 @@ module moraine_rast_tb;
         for (int t = 0; t < 5; t++) begin
             stim.push_overlap_tile(4 + t, 3, 120, 4);
         end
+        stim.push_forward_tile(9, 3, LEQUAL);
+        stim.push_forward_tile(10, 3, EQUAL);
+        stim.push_forward_tile(11, 3, GEQUAL);
         wait_idle();
     endtask
 
@@ -1661,6 +1757,7 @@ module moraine_rast_tb;
         stim.push_overlap_tile(63, 61, 100, 2);
         stim.push_random_tile(64, 61, 16, 20);
         stim.push_overlap_tile(65, 61, 100, 2);
+        stim.push_forward_tile(66, 61, LEQUAL);
         wait_idle();
     endtask
 
