@@ -24,7 +24,7 @@ FLOW_TCL := $(wildcard flow/*.tcl)
 LATE_TCL := $(wildcard flow/cts_*.tcl flow/route_*.tcl flow/final_*.tcl)
 EARLY_TCL := $(filter-out $(LATE_TCL),$(FLOW_TCL))
 
-.PHONY: synth floorplan place cts grt route final ci-place check-floorplan check-floorplan-fault place-picture FORCE
+.PHONY: synth floorplan place cts grt route final layout-picture ci-place check-floorplan check-floorplan-fault place-picture FORCE
 
 # Stages run again when the content of their inputs changes. Each stamp's
 # .hash file is rewritten only when the hash of its inputs differs.
@@ -94,6 +94,10 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
+# The final results come from the finishing stage
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v: $(STAMPS)/final.done
+	@test -f $@
+
 synth: $(STAMPS)/synth.done
 
 floorplan: $(STAMPS)/floorplan.done
@@ -137,3 +141,8 @@ place-picture: $(STAMPS)/place.done
 include verify.mk
 # Own checks and hand-off views
 include $(sort $(wildcard mk/*.mk))
+
+# Picture of the final layout, from the GDS
+layout-picture: $(RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd image=$(FLOW_WORK)/layout.png -r flow/layout_picture.py

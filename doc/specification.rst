@@ -321,12 +321,22 @@ Clock tree
 
 The tree targets 350 ps of insertion delay and 80 ps of skew at every corner,
 with skew taken over every sequential sink, macro clock pins included. Clock
-wires are estimated on M5, the trunk uses BUFx12, and LVT is the flavor of
-flip-flops and clock buffers. The macro clock pins are taken off the net
-before the tree is built and hung afterwards on a tap about 40 ps ahead of the
-flip-flops. That covers the macros' 50 ps input hold at every corner, in place
-of about four hold buffers on each of the 1,152 macro inputs, and the offset
-counts inside the 80 ps skew.
+wires are estimated on M5 and routed on M5 to M7. The tree is built from
+BUFx12 in SLVT. An LVT tree was tried first and came out at 329 to 416 ps at
+SS, about ten stages of 40 ps each, so the SLVT buffers are needed to meet the
+insertion target. The flip-flops stay LVT. The 55 clock gates sit under a
+tree of their own, and the builder delays the free register tree to match
+the branches behind them. At full weight that delay overshot by about 30 ps,
+so it is taken at 70%.
+
+The macro clock pins are taken off the net before the tree is built. Each
+macro then gets a BUFx12 beside its clock pins, and its input is tapped from
+the free tree (never behind a clock gate) at the net whose arrival puts the
+macro about 40 ps ahead of the flip-flops' mean. The tap may lie up to 120 um
+away, since the free tree's nets come in steps of a buffer stage and a near
+one with the right arrival is often missing. The early macro clock covers the macros' 50 ps input hold at
+every corner, in place of about four hold buffers on each of the 1,152 macro
+inputs, and the offset counts inside the 80 ps skew.
 
 Scan
 ----

@@ -52,6 +52,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 export RAST_CORE_UTILIZATION = 0.56
 export RAST_CORE_ASPECT = 1.5
 export RAST_CORE_MARGIN = 1.08
+# Outline frozen with the RTL: 636 rows give a core of 114.48 x 171.72 um and
+# a die of 116.64 x 173.88 um, which the row search above also finds at 56%
+export RAST_CORE_ROWS = 636
 # The west column is sized for its units at this fill, the east strip (um)
 # holds the port buffers of the shader links
 export RAST_WEST_UNITS = u_input u_raster u_tile_ctrl u_reset_sync u_chain

@@ -14,16 +14,18 @@ export RAST_CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(RAST_FLOW)/cts_pre.tcl
 # The macro clock pins hang on a tap this far (ps) ahead of the flops' mean
 export RAST_MACRO_CLOCK_LEAD = 40
-# Taps are searched among tree nets driven from within this distance (um)
-export RAST_MACRO_CLOCK_REACH = 30
+# Taps are searched among tree nets driven from within this distance (um).
+# The free tree's nets come in steps of a buffer stage, and within 60 um some
+# macros found none near the target arrival.
+export RAST_MACRO_CLOCK_REACH = 120
 # Each macro's clock pins get a buffer of their own, first guessed at this delay (ps)
 export RAST_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
-export RAST_MACRO_CLOCK_BUFFER_DELAY = 30
+export RAST_MACRO_CLOCK_BUFFER_DELAY = 52
 # Port budgets follow the tree, so repair runs in the POST hook after the SDC
 # has been read again with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RAST_FLOW)/cts_post.tcl
-# Hold is repaired with a few ps to spare for the column's flat timing,
+# Hold is repaired with a little to spare beyond the 10 ps of uncertainty,
 # setup with some for the wires that routing adds
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 10

@@ -112,18 +112,21 @@ set reach [rast::dbu_of [rast::setting RAST_MACRO_CLOCK_REACH 30]]
 set halo [rast::dbu_of [expr {[rast::setting RAST_HALO_PINS 2] + 0.5}]]
 set tap_master [[ord::get_db] findMaster [rast::setting RAST_MACRO_CLOCK_BUFFER BUFx12_ASAP7_75t_SL]]
 
+# A tap's cost is its arrival error plus 0.1 ps a micron of distance, so
+# that of two taps with about the right arrival the nearer one wins
 proc rast::choose_tap {taps x y reach wanted} {
     set best ""
-    set best_error 1e9
+    set best_cost 1e9
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y
-        if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $reach} {
             continue
         }
-        set error [expr {abs($arrival - $wanted)}]
-        if {$error < $best_error} {
+        set cost [expr {abs($arrival - $wanted) + 0.1 * [rast::microns $distance]}]
+        if {$cost < $best_cost} {
             set best $tap
-            set best_error $error
+            set best_cost $cost
         }
     }
     return $best
@@ -193,8 +196,9 @@ foreach inst $macros {
     lassign [dict get $chosen $inst] net tap_arrival
     foreach name {wclk rclk} {
         set arrival [rast::arrival "[$inst getName]/$name"]
-        utl::info FLW 937 [format "%s/%s: clock arrival %.1f ps, %.1f ps from the flop mean (tap %s, loads at %.1f ps)" \
-            [$inst getName] $name $arrival [expr {$arrival - $flop_mean}] [$net getName] $tap_arrival]
+        utl::info FLW 937 [format "%s/%s: clock arrival %.1f ps, %.1f ps from the flop mean (tap %s, loads at %.1f ps, %s)" \
+            [$inst getName] $name $arrival [expr {$arrival - $flop_mean}] [$net getName] $tap_arrival \
+            [[[dict get $tap_buffer $inst] getMaster] getName]]
     }
 }
 global_connect

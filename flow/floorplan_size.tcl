@@ -38,8 +38,9 @@ set site_width [$site getWidth]
 set track [rast::dbu_of 0.048]
 set target_height [expr {sqrt($core_area * $aspect) * [rast::dbu]}]
 set rows [expr {round($target_height / $row_height)}]
-set best ""
-for {set offset 0} {$offset < 16} {incr offset} {
+# The outline is frozen by a row count once the RTL is frozen
+set best [rast::setting RAST_CORE_ROWS]
+for {set offset 0} {$best eq "" && $offset < 16} {incr offset} {
     foreach candidate [list [expr {$rows + $offset}] [expr {$rows - $offset}]] {
         if {$best eq "" && ($margin + $candidate * $row_height) % $track == 0} {
             set best $candidate
@@ -54,5 +55,7 @@ set ::env(DIE_AREA) [lmap value [list 0 0 [expr {2 * $margin + $width}] [expr {2
 
 puts [format "Core sizing: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, at %.0f%% -> %.1f um2" \
     $cell_area $scan_growth $macro_area [expr {100 * $utilization}] $core_area]
+puts [format "Core sizing: standard cells and macros fill %.1f%% of the core" \
+    [expr {100.0 * ($cell_area + $scan_growth + $macro_area) / ([rast::microns $width] * [rast::microns $height])}]]
 puts [format "Core sizing: %.3f x %.3f um (height/width %.4f), die %s" \
     [rast::microns $width] [rast::microns $height] [expr {double($height) / $width}] $::env(DIE_AREA)]

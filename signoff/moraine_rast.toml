@@ -49,3 +49,29 @@ top = "moraine_rast_tb"
 files = ["model/rast_model.sv", "tb/moraine_rast_tb.sv"]
 defines = ["RAST_BLEND_LANES=8"]
 plusargs = ["+test=blend_order"]
+
+# Ports that the interface description reserves or passes out of the column
+[[allow]]
+what = "unread_input"
+names = ["tiler_data[239]", "tiler_data[240]", "tiler_data[241]", "tiler_data[242]", "tiler_data[243]", "tiler_data[244]", "tiler_data[245]", "tiler_data[246]", "tiler_data[247]", "tiler_data[248]", "tiler_data[249]", "tiler_data[250]", "tiler_data[251]", "tiler_data[252]", "tiler_data[253]", "tiler_data[254]", "tiler_data[255]"]
+reason = "packets use bits 238:0 of a tiler beat, bits 255:239 are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["color_data[151]", "color_data[152]", "color_data[153]", "color_data[154]", "color_data[155]", "color_data[156]", "color_data[157]", "color_data[158]", "color_data[159]"]
+reason = "the color echo uses bits 150:128, bits 159:151 are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["chain_in[28]", "chain_in[29]", "chain_in[30]", "chain_in[31]"]
+reason = "chain_out takes chain_in[27:0], so the four event bits of the core eight places north leave the column here"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the block has one clock, no asynchronous reset and clock gates whose test enable is scan_en, so no logic needs test_mode"
+
+[[allow]]
+what = "constant_output"
+names = ["quad_data[55]", "quad_data[56]", "quad_data[57]", "quad_data[58]", "quad_data[59]", "quad_data[60]", "quad_data[61]", "quad_data[62]", "quad_data[63]"]
+reason = "bits 63:55 of a quad beat are reserved and driven low"
