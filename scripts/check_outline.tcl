@@ -1,0 +1,124 @@
+# Die and core outline of RAST_DB and the cell fill of the core; exit 1 on any violation
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/rast.tcl
+
+if {![info exists ::env(RAST_DB)] || ![file readable $::env(RAST_DB)]} {
+    puts "check_outline: cannot read the database [rast::setting RAST_DB (unset)]"
+    exit 2
+}
+read_db $::env(RAST_DB)
+set block [rast::block]
+
+# Flow settings, from the design configuration unless the environment has them
+foreach path [glob -nocomplain $root/flow/config*.mk] {
+    set config [open $path]
+    while {[gets $config line] >= 0} {
+        if {[regexp {^export\s+(RAST_CORE_[A-Z_]+)\s*=\s*([^$]*)$} $line -> name value]} {
+            if {![info exists ::env($name)]} {
+                set ::env($name) [string trim $value]
+            }
+        }
+    }
+    close $config
+}
+set aspect [rast::setting RAST_CORE_ASPECT 1.5]
+set margin [rast::setting RAST_CORE_MARGIN]
+set max_fill [rast::setting RAST_OUTLINE_MAX_UTIL 0.70]
+if {$margin eq ""} {
+    puts "check_outline: RAST_CORE_MARGIN is neither in the design configuration nor in the environment"
+    exit 2
+}
+
+set violations 0
+proc violation {text} {
+    global violations
+    puts "VIOLATION: $text"
+    incr violations
+}
+
+proc um {dbu} {
+    return [format %.3f [rast::microns $dbu]]
+}
+
+# Die
+lassign [rast::die] die_x0 die_y0 die_x1 die_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set rectangle [[$block getDieAreaPolygon] isRect]
+puts "die    [um $die_width] x [um $die_height] um, [format %.2f [expr {[rast::microns $die_width] * [rast::microns $die_height]}]] um2, [expr {$rectangle ? {a rectangle} : {not a rectangle}}]"
+if {!$rectangle} {
+    violation "the die outline is a polygon, not a rectangle"
+}
+if {$die_width <= 0 || $die_height <= 0} {
+    violation "the die area is empty"
+}
+
+# Core aspect, to one row or one site of rounding
+lassign [rast::core] core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set rows [$block getRows]
+if {![llength $rows]} {
+    puts "check_outline: the database has no rows"
+    exit 2
+}
+set site [[lindex $rows 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set ratio [expr {double($core_height) / $core_width}]
+set height_error [expr {abs($core_height - $aspect * $core_width)}]
+set width_error [expr {abs($core_width - $core_height / $aspect)}]
+puts [format "core   %s x %s um, height/width %.6f (planned %s, within one row %s um or one site %s um)" \
+    [um $core_width] [um $core_height] $ratio $aspect [um $row_height] [um $site_width]]
+puts [format "core   height is %s um from %s x width, width is %s um from height / %s" \
+    [um $height_error] $aspect [um $width_error] $aspect]
+if {$height_error > $row_height && $width_error > $site_width} {
+    violation [format "core height/width is %.6f, more than a row or a site away from %s" $ratio $aspect]
+}
+
+# Margins between die and core, as the floorplan sized them
+set planned [rast::dbu_of $margin]
+foreach {side gap} [list west [expr {$core_x0 - $die_x0}] east [expr {$die_x1 - $core_x1}] \
+                         south [expr {$core_y0 - $die_y0}] north [expr {$die_y1 - $core_y1}]] {
+    puts "margin $side [um $gap] um (planned [um $planned])"
+    if {$gap != $planned} {
+        violation "the $side die-to-core margin is [um $gap] um, planned [um $planned]"
+    }
+}
+
+# Fill of the core
+# Fill, decap, taps and end caps are left out: they are physical cells, and
+# after filling they would cover the whole core.
+set physical {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set macros 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in $physical || [string match ENDCAP* [$master getType]]} {
+        continue
+    }
+    set area [expr {[rast::microns [$master getWidth]] * [rast::microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        incr macros
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set core_area [expr {[rast::microns $core_width] * [rast::microns $core_height]}]
+set fill [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "fill   %d standard cells %.1f um2 + %d macros %.1f um2 over core %.1f um2 = %.4f (limit %.2f; fill, decap, taps and end caps left out)" \
+    $cells $cell_area $macros $macro_area $core_area $fill $max_fill]
+if {$fill > $max_fill} {
+    violation [format "cells and macros fill %.4f of the core, above %.2f" $fill $max_fill]
+}
+
+if {$violations} {
+    puts "check_outline: $violations violations"
+    exit 1
+}
+puts "check_outline: clean"
