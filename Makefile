@@ -86,12 +86,13 @@ $(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.hash
 	@touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
 	@touch $@
 
-# Density fill, the final database and reports, and the GDS
+# Fill cells, density fill, the final database and reports, and the GDS
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
 # The final results come from the finishing stage

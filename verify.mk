@@ -11,6 +11,7 @@ bench:
 # The README's test command
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
+	$(MAKE) elab-lanes elab-lanes-fault
 	$(MAKE) ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
 	$(MAKE) check-floorplan
@@ -18,7 +19,7 @@ ci:
 
 # The project's own checks, each with the demonstration that it fails on a
 # damaged input. Simulations first, then the layout, then the views.
-OWN_CHECKS := xcheck xcheck-fault column-sim column-sim-fault \
+OWN_CHECKS := elab-lanes elab-lanes-fault xcheck xcheck-fault column-sim column-sim-fault \
 	scan-sim scan-sim-fault \
 	check-vt check-vt-fault check-outline check-outline-fault \
 	check-chain-pins check-chain-pins-fault check-column check-column-fault \
@@ -47,3 +48,36 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# Elaboration at every lane count: 2, 4 and 8 must elaborate, and every other
+# count in the accepted range must stop with the lane message. The clock gate
+# cell only needs its ports here, so a pass-through stands in for it.
+ELAB := build/elab
+ELAB_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: elab-lanes
+elab-lanes:
+	@mkdir -p $(ELAB)
+	@printf 'module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK;\nendmodule\n' > $(ELAB)/icg_ports.v
+	@failed=0; for lanes in 2 3 4 5 6 7 8; do \
+		if verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module moraine_rast -GBLEND_LANES=$$lanes \
+			$(ELAB_RTL) tb/models/fakeregfile_128x64.sv $(ELAB)/icg_ports.v > $(ELAB)/lanes_$$lanes.log 2>&1 \
+			&& ! grep -q 'BLEND_LANES must be' $(ELAB)/lanes_$$lanes.log; then result=elaborates; else result=stops; fi; \
+		case $$lanes in 2|4|8) expected=elaborates;; *) expected=stops;; esac; \
+		if [ $$result = stops ] && [ $$expected = stops ] && ! grep -q 'BLEND_LANES must be' $(ELAB)/lanes_$$lanes.log; then result="stops for another reason"; fi; \
+		echo "BLEND_LANES=$$lanes: $$result, expected $$expected"; \
+		[ "$$result" = "$$expected" ] || failed=1; \
+	done; exit $$failed
+
+# The check must fail on a copy of the RTL without the lane checks
+.PHONY: elab-lanes-fault
+elab-lanes-fault:
+	@rm -rf $(ELAB)/fault && mkdir -p $(ELAB)/fault/rtl
+	@cp $(ELAB_RTL) $(ELAB)/fault/rtl/
+	@sed -i '/BLEND_LANES must be/d' $(ELAB)/fault/rtl/*.sv
+	@if $(MAKE) --no-print-directory elab-lanes ELAB=$(ELAB)/fault \
+		ELAB_RTL="$(addprefix $(ELAB)/fault/,$(ELAB_RTL))"; then \
+		echo "elab-lanes passed RTL without the lane checks"; exit 1; \
+	else \
+		echo "elab-lanes failed on RTL without the lane checks, as it must"; \
+	fi

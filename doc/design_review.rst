@@ -43,7 +43,7 @@ covering test or run exists and passes.
        the next TILE_END.
      - Credit limit of 64 quads. A stray return is accepted, writes nothing
        and raises the error event.
-     - open: bench run ``credit`` fails (issue stops at 63 quads, the bench expects 64)
+     - bench run ``credit`` (issue stops at exactly 64 quads outstanding)
    * - 4
      - high
      - Registered ready and valid outputs stayed high on the edge at which
@@ -73,7 +73,10 @@ covering test or run exists and passes.
        about four buffers each from a flip-flop at the fast corner.
      - The macro clock pins come off the tree before it is built and hang on
        a tap about 40 ps ahead of the flip-flops, inside the 80 ps skew.
-     - open: routed hold at FF and SS with the hold-buffer count
+     - run F6: the macros' clocks come 33 to 47 ps ahead of the flops'
+       mean, clock tree repair inserted 2,472 hold buffers, and routed hold
+       at FF missed by 6.7 ps on 25 input-port endpoints (left to the ECO,
+       run E7); hold at SS was met
    * - 8
      - medium
      - The blend hazard check compared only consecutive quads. At 8 lanes a
@@ -87,7 +90,7 @@ covering test or run exists and passes.
      - Choosing ``BLEND_LANES`` nearest 50,000 cells picked 5, which needs the
        same 4 cycles a quad as 4 lanes.
      - Legal values are 2, 4 and 8, and any other stops elaboration.
-     - open: no committed elaboration test yet
+     - ``make elab-lanes`` in CI: 2, 4 and 8 elaborate, 3, 5, 6 and 7 stop
    * - 10
      - medium
      - The echo in ``color_data[159:128]`` had to carry a screen position,
@@ -100,26 +103,31 @@ covering test or run exists and passes.
      - Resetting one instance cleared its chain register, so events from the
        cores north of it were lost while it stayed in reset.
      - The 28 pass-through chain flip-flops have no reset.
-     - open: column simulation of eight instances, one held in reset
+     - ``make column-sim``: eight instances, one held in reset while the
+       others raise events
    * - 12
      - medium
      - The center held about 60% of the cells and faced all 1,680 macro
        signal pins, while the east strip stayed under 17% used.
      - East strip of about 3 um with port buffers only, link registers at the
        east edge of the center, and the center widened to about 50 um.
-     - open: utilization per region after global placement, and global route
-       overflow at the macro faces
+     - runs P4 and P5: the floorplan check in CI reads west 55.6%, center
+       49.8% and east 41.2% after placement; run G6: no global route
+       overflow on any layer
    * - 13
      - medium
      - The stock clock tree reached 480 ps of insertion and put the SRAM clock
        pins on a separate tree 150 ps early.
      - Own recipe: M5 clock wire model, BUFx12 trunk, macro pins on an early
        tap, gates placed with their groups.
-     - open: insertion and skew per corner after the tree and after routing
+     - runs C6 and F6: the clock report gives at most 312 ps of insertion
+       and 66 ps of skew at SS after the tree, macros included; sign-off
+       on the routed design reads 264 ps of latency and 44.6 ps of skew
    * - 14
      - medium
      - A fallback split each wall into two columns below a 140.4 um core
        height, which left a center of about 24 um at 95%.
      - Four-high walls flush with one core edge are kept down to a 134.4 um
        core height. A smaller outline needs a new plan.
-     - open: floorplan-only run at the smallest outline
+     - run F1: at a core height of 134.46 um both walls fit, but the
+       netlist fills 91.3% of the core and the macro step stops

@@ -29,3 +29,10 @@ export POST_CTS_TCL = $(RAST_FLOW)/cts_post.tcl
 # setup with some for the wires that routing adds
 export HOLD_SLACK_MARGIN = 2
 export SETUP_SLACK_MARGIN = 10
+
+# Global routing
+# The hook repairs slew and hold again with margins for what sign-off found
+# after routing (run F6)
+export POST_GLOBAL_ROUTE_TCL = $(RAST_FLOW)/route_post_grt.tcl
+export RAST_ROUTE_SLEW_MARGIN = 15
+export RAST_ROUTE_HOLD_MARGIN = 12

@@ -69,3 +69,123 @@ so they are estimates.
      - not run
      - 62,176
      - :doc:`p2_placement`
+   * - P3
+     - 2 lanes, commit 7f37237 (whole bench passes)
+     - detailed placement and repair
+     - +0.5
+     - 0
+     - -11.4 (before hold repair)
+     - not run
+     - not run
+     - 61,872
+     - :doc:`p4_placement`
+   * - C1
+     - P3's placement, LVT tree
+     - clock tree and repair
+     - -0.03 (placement parasitics)
+     - -0.03
+     - +5.1 after 4,723 hold buffers
+     - not run
+     - not run
+     - 68,333
+     - :doc:`c1_clock_tree`
+   * - C2
+     - P3's placement, SLVT tree
+     - clock tree and repair
+     - +4.6 (placement parasitics)
+     - 0
+     - +4.9 after 3,290 hold buffers
+     - not run
+     - not run
+     - not recorded
+     - :doc:`c1_clock_tree`
+   * - P4
+     - 2 lanes, commit 24ed05c
+     - detailed placement and repair
+     - -6.9
+     - -7.4
+     - -11.2 (before hold repair)
+     - not run
+     - not run
+     - 61,795
+     - :doc:`p4_placement`
+   * - C4
+     - P4's placement, SLVT tree, delay derate 0.7
+     - clock tree and repair
+     - -5.3 (placement parasitics)
+     - not recorded
+     - +4.7 after 3,244 hold buffers
+     - not run
+     - not run
+     - not recorded
+     - :doc:`c1_clock_tree`
+   * - G5
+     - P4, taps within 60 um, hold margin 2 ps
+     - global route and repair
+     - +0.27
+     - 0
+     - +2.0
+     - 0
+     - not run
+     - not recorded
+     - :doc:`c1_clock_tree`
+   * - G6
+     - P4 through C6
+     - global route and repair
+     - +0.26
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - :doc:`f6_first_signoff`
+   * - C6
+     - P4, taps within 120 um
+     - clock tree and repair
+     - -5.3 (placement parasitics)
+     - not recorded
+     - +2.0 after 2,472 hold buffers
+     - not run
+     - not run
+     - not recorded
+     - :doc:`c1_clock_tree`
+   * - F1
+     - P4's netlist at the smallest outline (498 rows)
+     - floorplan, stopped at macro placement (MPL-0065)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`f1_smallest_outline`
+   * - P5
+     - commit a48038e, clean checkout through ``make ci``
+     - detailed placement and repair, 21 min 8 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - :doc:`p4_placement`
+   * - F6
+     - P4 through C6, G6 and R6, flow of commit a48038e
+     - GDS and full sign-off
+     - +15.7 (func SS, extracted)
+     - 0
+     - -6.7 (func FF, 25 endpoints)
+     - 0
+     - 0 (router and deck)
+     - 66,131 placed
+     - :doc:`f6_first_signoff`
+   * - E7
+     - F6's routed database
+     - post-route repair, stopped in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - over 720,000 in the first pass
+     - 
+     - :doc:`e7_eco`

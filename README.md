@@ -9,51 +9,84 @@ into the tile and resolves the tile to L2. The clock is 1.06 GHz (943 ps) at
 SS, 0.63 V, 100 C. The sample buffer lives in eight 128 x 64 register-file
 macros, with one flag flip-flop per word so that a new tile needs no clear.
 
-<img src="runs/place_p2.png" width="220" alt="Placement of run P2: west column, depth wall, center, color wall">
+<img src="runs/layout_f6.png" width="220" alt="Routed layout of run F6: west column, depth wall, center, color wall">
 
-The block is not signed off. It has reached placement at 943 ps. Clock tree,
-routing and GDS are not built yet.
+The block is routed to GDS and has had a full sign-off run in every mode
+(run F6). It is **not signed off**: sign-off gives `SIGNOFF FAIL` on hold at
+TT and FF (-6.7 ps on 25 input-port endpoints), slew at SS (8 pins, 0.359 ns
+against 0.32 ns), missing port buffers on 12 scan outputs, and the run record.
+Every other check passes, DRC and LVS included. The open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS with OCV | setup WNS +2.7 ps, TNS 0 after placement, ideal clocks | P2 |
-| Hold (FF) | no violation | -11.6 ps before hold repair | P2 |
-| Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) | bench in P2 |
-| Cells | about 50,000, at most 100,000 | 62,176 placed at 2 lanes (71,345 synthesized at 4) | P2, S1 |
-| SLVT share | 32% or less | 21.5% after placement | P2 |
-| Outline | 1.5 x width, 56% fill | die 116.64 x 173.88 um, core 114.48 x 171.72 um (1.5000) at 56% | P2 |
-| Clock insertion and skew | 350 ps, 80 ps | not built | |
-| Static IR drop | 2% per rail | not analyzed | |
-| Port models within 10 ps | every port path | not built | |
-| Column of eight | chain connects by abutment | chain pins checked at equal x, column not simulated | P2 |
+| Clock | 943 ps at SS with OCV | setup WNS +15.7 ps, TNS 0, routed and extracted | F6 |
+| Hold | no violation at FF (and SS) | -6.7 ps at FF (25 endpoints), -2.2 ps at TT, +0.4 ps at SS | F6 |
+| Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) | bench, F6 |
+| Cells | about 50,000, at most 100,000 | 66,131 placed, 58,954 logic cells, at 2 blend lanes | F6 |
+| Insertion delay, skew | 350 ps, 80 ps at every corner | 264 ps and 44.6 ps at SS (sign-off); own report in `runs/f6_own_checks.rst` | F6 |
+| Port budgets | 470 ps west, 330 ps east and chain | met in every mode; port skew 14.1 ps | F6 |
+| Outline | height 1.5 x width, from 56% | die 116.64 x 173.88 um (20,281 um2), core 114.48 x 171.72 um, frozen | F6 |
+| Static IR drop | 2% per rail | 1.89% (13.2 mV), fed at the M9 pins | F6 |
+| Vt mix | SLVT 32% of cells or less | see `runs/f6_own_checks.rst` | F6 |
+| Layers | signals M1 to M7 | M1 to M7, supply on M8 and M9 | F6 |
+| Column of eight | chain connects by abutment | seven seams joined on M5 with no routing (own check), eight-instance RTL simulation passes | F6 |
+| Port models within 10 ps | every port path | fails: output hold and `rst_n` (see below) | F6 |
+| Power (workload) | | 83.4 mW, 66.8 mW of it the macros' estimate | F6 |
 
-Runs are recorded in [runs/index.rst](runs/index.rst). P2 is `make ci` on a
-clean checkout of commit 4a64dd6 (2 blend lanes), 18 minutes 25 seconds. The
-outline is not frozen yet.
+Run F6 is the flow of commit a48038e on the RTL of commit 24ed05c; its record
+is `runs/f6_first_signoff.rst`. All runs are in `runs/index.rst`.
+
+The outline is frozen at 636 rows: core 114.48 x 171.72 um, die 116.64 x
+173.88 um, 20,281.36 um2 of die area. At that outline the scan-inserted cells
+and the eight macros fill 56.0% of the core.
+
+## RTL freeze
+
+The RTL is frozen at commit 24ed05c, the RTL that run F6 was built from.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification and interface description, the reference model,
-the testbench with eleven runs and two lane-count variants, RTL of every unit,
-constraints for `func`, `shift` and `capture`, and the flow through detailed
-placement with scan flip-flops and 16 stitched chains. The bench passes 12 of
-its 14 items on the RTL, and `signoff run --early` passes on the placed
-database.
+Closed: the specification and interface description, the reference model, the
+testbench (12 runs and two lane-count variants), RTL of every unit, the
+constraints for `func`, `shift` and `capture`, and the flow to GDS. The bench
+passes whole, and mutants and coverage run in CI (30 of 30 and 19 of 20
+control mutants caught in the CI draw, 100% of lines and 99.1% of branches).
+Sign-off passes placement, macros, grid, routing, DRC, LVS, equivalence, the
+RTL comparison, gate simulation, crossings, clocks, SDC, exceptions, power and
+IR drop.
 
-Open, each in `signoff/pending` or listed here:
+Open:
 
-- The credit run: the block holds issue at 63 outstanding quads, one short of
-  the 64 that the bench expects.
-- The divide run: 90 of the 65,026 dividends are not reached by its stimulus.
-- With 4 blend lanes, the workload run printed `depth_tile_cycles` 996, which
-  is not understood yet. The chosen 2 lanes give 128.
-- Mutants and coverage do not run in CI yet, because the bench does not pass
-  whole.
-- Clock tree, routing, GDS, hand-off views and the project's own scripts for
-  the later sign-off items (scan shift simulation, four-state simulation,
-  insertion and skew per corner, column of eight) are not written yet.
+- Hold at TT and FF on input-port paths into registers whose clock comes
+  later than the mean arrival that the port budgets count from (worst
+  `chain_in[27]` into `u_chain/passed[27]`). The flow's repair, with both
+  corners in one session, saw these paths met.
+- Slew at SS on one tiler skid-buffer flip-flop (`u_input/skid_data[196]`).
+- No port buffer on 12 of the 16 scan outputs, because the chains are stitched
+  after the flow buffers the ports.
+- The sign-off record (`runs/signoff.csv`) is not written yet.
+- A post-route ECO stage was tried (run E7). Detailed routing of the
+  reloaded, repaired database reported over 720,000 violations in its first
+  pass, so it was stopped. The slew and hold repairs moved into a hook after
+  global routing (`flow/route_post_grt.tcl`), which run R7 takes to GDS. Adding
+  the scan-output port buffers there crashed the global router (signal 11 in
+  `grt::GlobalRouter::addDirtyNet`), so they are still missing.
+- The Liberty models differ from the block's extracted timing by more than
+  10 ps on output hold (the model has only the latest clock-to-output delay)
+  and on `rst_n`, whose path sign-off bounds with `set_max_delay
+  -ignore_clock_latency` while the model's arc folds in the clock latency.
+- Two mutants survive. One is the blend hazard against the op two steps ahead
+  (`rtl/rast_blend.sv`, the `multiply_valid` term), which can only fire at 8
+  lanes while mutants are drawn at the default 2. The other inverts bit 1 of
+  a raster depth register whose four low bits never reach the depth (a Yosys
+  SAT proof over all inputs found no difference). Both are listed, not
+  removed.
+- The clock tree uses SLVT buffers, against the plan's LVT, because the LVT
+  tree reached 416 ps of insertion at SS (runs C1 and C2).
 
 `moraine_rast` is the only level, so flat timing across a hierarchy does not
 apply.
@@ -68,13 +101,33 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/moraine_rast.toml --only lock,design,bench`, the
-flow through global placement with its constraint, macro and supply checks,
-`signoff run --early` on the placed database, and the floorplan check on the
-detailed placement, which is also shown to fail on a damaged copy.
+It runs `signoff run signoff/moraine_rast.toml --only
+lock,design,bench,mutants,coverage`, the lane-count elaboration check, the
+flow through global placement with its constraint, macro and supply checks in
+every mode, `signoff run --early` on the placed database, and the floorplan
+check on the detailed placement, which is also shown to fail on a damaged
+copy.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make bench`.
-Build output goes to `build/`.
+`make signoff` rebuilds everything from a clean checkout to GDS (about two
+hours at 8 threads), writes the hand-off views, runs the whole `signoff run
+signoff/moraine_rast.toml`, and then the project's own checks, each with the
+demonstration that it fails on a damaged input:
+
+| Target | Check |
+|---|---|
+| `scan-sim` | pattern shifted through all 16 chains of the final netlist |
+| `xcheck` | four-state Icarus run, no control output unknown after reset |
+| `column-sim` | eight instances in a chain, one held in reset |
+| `elab-lanes` | `BLEND_LANES` of 2, 4 and 8 elaborate, 3, 5, 6 and 7 stop |
+| `check-vt` | SLVT at most 32% of logic cells |
+| `check-outline` | rectangle, core height 1.5 times width, fill |
+| `check-chain-pins` | north and south chain pins at identical offsets |
+| `check-column` | eight abutted instances join chain and M9 supply with no routing |
+| `clock-report` | insertion and skew per corner over every sink, macros included |
+| `compare-models` | Liberty models against the extracted block, 10 ps on every port path |
+
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
+`final`, `views`, `bench`, `layout-picture`. Build output goes to `build/`.
 
 ## Layout of the repository
 
@@ -84,8 +137,9 @@ Build output goes to `build/`.
 | `model/` | reference model |
 | `tb/` | testbench and the macro's simulation model |
 | `constraints/` | SDC for every mode |
-| `flow/` | flow configuration, Tcl scripts and the pin-order file |
-| `scripts/` | floorplan and scan target check |
+| `flow/` | flow configuration, Tcl hooks and the pin-order file |
+| `mk/` | make rules of the own checks and the hand-off views |
+| `scripts/` | the project's own checks and the view scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface description and design review |
 | `runs/` | run table, run records and pictures |
