@@ -26,18 +26,19 @@ Every other check passes, DRC and LVS included. The open items are listed in
 | Hold | no violation at FF (and SS) | -6.7 ps at FF (25 endpoints), -2.2 ps at TT, +0.4 ps at SS | F6 |
 | Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) | bench, F6 |
 | Cells | about 50,000, at most 100,000 | 66,131 placed, 58,954 logic cells, at 2 blend lanes | F6 |
-| Insertion delay, skew | 350 ps, 80 ps at every corner | 264 ps and 44.6 ps at SS (sign-off); own report in `runs/f6_own_checks.rst` | F6 |
+| Insertion delay, skew | 350 ps, 80 ps at every corner | at most 290 ps and 64.3 ps skew at SS, 183 ps and 43.6 ps at FF, macros included (own report) | F6 |
 | Port budgets | 470 ps west, 330 ps east and chain | met in every mode; port skew 14.1 ps | F6 |
 | Outline | height 1.5 x width, from 56% | die 116.64 x 173.88 um (20,281 um2), core 114.48 x 171.72 um, frozen | F6 |
 | Static IR drop | 2% per rail | 1.89% (13.2 mV), fed at the M9 pins | F6 |
-| Vt mix | SLVT 32% of cells or less | see `runs/f6_own_checks.rst` | F6 |
+| Vt mix | SLVT 32% of cells or less | 22.8% | F6 |
 | Layers | signals M1 to M7 | M1 to M7, supply on M8 and M9 | F6 |
 | Column of eight | chain connects by abutment | seven seams joined on M5 with no routing (own check), eight-instance RTL simulation passes | F6 |
-| Port models within 10 ps | every port path | fails: output hold and `rst_n` (see below) | F6 |
+| Port models within 10 ps | every port path | fails on 236 paths at SS, 63 at TT, 18 at FF (see below) | F6 |
 | Power (workload) | | 83.4 mW, 66.8 mW of it the macros' estimate | F6 |
 
 Run F6 is the flow of commit a48038e on the RTL of commit 24ed05c; its record
-is `runs/f6_first_signoff.rst`. All runs are in `runs/index.rst`.
+is `runs/f6_first_signoff.rst`, and the own checks are in
+`runs/f6_own_checks.rst`. All runs are in `runs/index.rst`.
 
 The outline is frozen at 636 rows: core 114.48 x 171.72 um, die 116.64 x
 173.88 um, 20,281.36 um2 of die area. At that outline the scan-inserted cells
