@@ -189,3 +189,23 @@ so they are estimates.
      - over 720,000 in the first pass
      - 
      - :doc:`e7_eco`
+   * - P6
+     - commit 51d56b4, clean checkout through ``make ci``
+     - detailed placement and repair, 22 min 10 s
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - :doc:`p4_placement`
+   * - R7
+     - F6 with slew and hold repair after global routing, flow of commit 83ecf5c
+     - GDS and full sign-off
+     - +21.9 (func SS, extracted)
+     - 0
+     - -3.1 (func FF, 1 endpoint)
+     - 0
+     - 0 (router and deck)
+     - 69,113 placed
+     - :doc:`r7_route_repair`

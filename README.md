@@ -11,34 +11,36 @@ macros, with one flag flip-flop per word so that a new tile needs no clear.
 
 <img src="runs/layout_f6.png" width="220" alt="Routed layout of run F6: west column, depth wall, center, color wall">
 
-The block is routed to GDS and has had a full sign-off run in every mode
-(run F6). It is **not signed off**: sign-off gives `SIGNOFF FAIL` on hold at
-TT and FF (-6.7 ps on 25 input-port endpoints), slew at SS (8 pins, 0.359 ns
-against 0.32 ns), missing port buffers on 12 scan outputs, and the run record.
-Every other check passes, DRC and LVS included. The open items are listed in
-`signoff/pending` and below.
+The block is routed to GDS and has had full sign-off runs in every mode (runs
+F6 and R7). It is **not signed off**: the latest run, R7, gives `SIGNOFF FAIL`
+on hold at FF (-3.1 ps on one input-port endpoint) and on 8 scan outputs
+without a port buffer. Every other check passes, DRC and LVS included. The
+open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS with OCV | setup WNS +15.7 ps, TNS 0, routed and extracted | F6 |
-| Hold | no violation at FF (and SS) | -6.7 ps at FF (25 endpoints), -2.2 ps at TT, +0.4 ps at SS | F6 |
-| Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) | bench, F6 |
-| Cells | about 50,000, at most 100,000 | 66,131 placed, 58,954 logic cells, at 2 blend lanes | F6 |
-| Insertion delay, skew | 350 ps, 80 ps at every corner | at most 290 ps and 64.3 ps skew at SS, 183 ps and 43.6 ps at FF, macros included (own report) | F6 |
-| Port budgets | 470 ps west, 330 ps east and chain | met in every mode; port skew 14.1 ps | F6 |
-| Outline | height 1.5 x width, from 56% | die 116.64 x 173.88 um (20,281 um2), core 114.48 x 171.72 um, frozen | F6 |
-| Static IR drop | 2% per rail | 1.89% (13.2 mV), fed at the M9 pins | F6 |
-| Vt mix | SLVT 32% of cells or less | 22.8% | F6 |
-| Layers | signals M1 to M7 | M1 to M7, supply on M8 and M9 | F6 |
+| Clock | 943 ps at SS with OCV | setup WNS +21.9 ps, TNS 0, routed and extracted | R7 |
+| Hold | no violation at FF (and SS) | -3.1 ps at FF (1 endpoint), +5.9 ps at TT, +8.3 ps at SS | R7 |
+| Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) | bench, R7 |
+| Cells | about 50,000, at most 100,000 | 69,113 placed, 58,954 logic cells, at 2 blend lanes | R7 |
+| Insertion delay, skew | 350 ps, 80 ps at every corner | at most 290.4 ps and 64.7 ps skew at SS, 221.0 ps and 51.4 ps at TT, macros included (own report); FF 183.0 ps and 43.6 ps in F6 | R7, F6 |
+| Port budgets | 470 ps west, 330 ps east and chain | setup met in every mode; port skew 13.9 ps | R7 |
+| Outline | height 1.5 x width, from 56% | die 116.64 x 173.88 um (20,281 um2), core 114.48 x 171.72 um, frozen | R7 |
+| Static IR drop | 2% per rail | 1.89% (13.2 mV), fed at the M9 pins | R7 |
+| Vt mix | SLVT 32% of cells or less | 21.8% | R7 |
+| Layers | signals M1 to M7 | M1 to M7, supply on M8 and M9 | R7 |
 | Column of eight | chain connects by abutment | seven seams joined on M5 with no routing (own check), eight-instance RTL simulation passes | F6 |
 | Port models within 10 ps | every port path | fails on 236 paths at SS, 63 at TT, 18 at FF (see below) | F6 |
-| Power (workload) | | 83.4 mW, 66.8 mW of it the macros' estimate | F6 |
+| Power (workload) | | 83.5 mW, 66.8 mW of it the macros' estimate | R7 |
 
-Run F6 is the flow of commit a48038e on the RTL of commit 24ed05c; its record
-is `runs/f6_first_signoff.rst`, and the own checks are in
-`runs/f6_own_checks.rst`. All runs are in `runs/index.rst`.
+Run R7 is the flow of commit 83ecf5c (slew and hold repair after global
+routing) on the RTL of commit 24ed05c; its record is `runs/r7_route_repair.rst`.
+Run F6, the same design without that repair, has the first full record
+(`runs/f6_first_signoff.rst`) and the full set of own checks
+(`runs/f6_own_checks.rst`). The column, chain pin, simulation and model
+checks ran on F6 only. All runs are in `runs/index.rst`.
 
 The outline is frozen at 636 rows: core 114.48 x 171.72 um, die 116.64 x
 173.88 um, 20,281.36 um2 of die area. At that outline the scan-inserted cells
@@ -62,20 +64,19 @@ IR drop.
 
 Open:
 
-- Hold at TT and FF on input-port paths into registers whose clock comes
-  later than the mean arrival that the port budgets count from (worst
-  `chain_in[27]` into `u_chain/passed[27]`). The flow's repair, with both
-  corners in one session, saw these paths met.
-- Slew at SS on one tiler skid-buffer flip-flop (`u_input/skid_data[196]`).
-- No port buffer on 12 of the 16 scan outputs, because the chains are stitched
-  after the flow buffers the ports.
-- The sign-off record (`runs/signoff.csv`) is not written yet.
+- Hold at FF on one input-port path (`chain_in[9]` into `u_chain/passed[9]`,
+  -3.1 ps). Its register is clocked later than the mean arrival that the port
+  budgets count from, and the flow's repair, with both corners in one session,
+  sees it met.
+- No port buffer on 8 of the 16 scan outputs, because the chains are stitched
+  after the flow buffers the ports. Adding them after global routing crashed
+  the global router (signal 11 in `grt::GlobalRouter::addDirtyNet`), so they
+  belong in the scan stitch before placement.
 - A post-route ECO stage was tried (run E7). Detailed routing of the
   reloaded, repaired database reported over 720,000 violations in its first
-  pass, so it was stopped. The slew and hold repairs moved into a hook after
-  global routing (`flow/route_post_grt.tcl`), which run R7 takes to GDS. Adding
-  the scan-output port buffers there crashed the global router (signal 11 in
-  `grt::GlobalRouter::addDirtyNet`), so they are still missing.
+  pass, so it was stopped and removed. The slew and hold repairs run in a hook
+  after global routing (`flow/route_post_grt.tcl`) instead, which cleared the
+  slew misses and all but one hold miss (run R7).
 - The Liberty models differ from the block's extracted timing by more than
   10 ps on output hold (the model has only the latest clock-to-output delay)
   and on `rst_n`, whose path sign-off bounds with `set_max_delay
