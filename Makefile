@@ -22,7 +22,9 @@ OPENROAD = openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 FLOW_TCL := $(wildcard flow/*.tcl)
 # Hooks of the later stages leave the earlier stages' hashes alone
 LATE_TCL := $(wildcard flow/cts_*.tcl flow/route_*.tcl flow/eco*.tcl flow/final_*.tcl)
-EARLY_TCL := $(filter-out $(LATE_TCL),$(FLOW_TCL))
+# Pictures and the CI placement check only read a database
+READER_TCL := flow/picture.tcl flow/readme_picture.tcl flow/ci_place_check.tcl
+EARLY_TCL := $(filter-out $(LATE_TCL) $(READER_TCL),$(FLOW_TCL))
 
 .PHONY: synth floorplan place cts grt route final layout-picture ci-place check-floorplan check-floorplan-fault place-picture FORCE
 
