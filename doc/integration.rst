@@ -9,8 +9,8 @@ the supply straps of each instance join those of its neighbours. This page
 gives what the GPU's top level needs to place, feed, clock, constrain and
 test the column. The ports and their behaviour are in the Moraine-RAST
 interface description, and the plan behind the numbers is in the
-Moraine-RAST specification. The figures here come from run M9, one
-``make signoff`` on a clean checkout.
+Moraine-RAST specification. The figures here come from run M10, one
+``make signoff`` on a clean checkout of release 1.0.
 
 Outline and pins
 ----------------
@@ -89,7 +89,8 @@ with its north die edge on the south die edge of instance ``n``. Bit ``i`` of
 ``chain_out`` of the upper instance then lands on bit ``i`` of ``chain_in``
 of the lower one. Both pins are 0.024 um wide on M5 and their shapes reach
 the die edge, so the seam needs no routing and no via. The pin centres, from
-the die's west edge, are the same on both edges:
+the die's west edge, are the same on both edges, as ``check-chain-pins``
+measured them on the final database of run M10:
 
 .. list-table:: Chain pin centres from the die's west edge (um), north and south alike
    :header-rows: 1
@@ -194,8 +195,10 @@ every strap from its own grid, at the bumps or at M9 straps of its own
 crossing the column, because the block's IR figure assumes a source at every
 M9 pin.
 
-The static drop was judged at TT with the workload's activity and 2.5 mW for
-each SRAM macro (an estimate, since the macro has a typical view only). The
+The static drop was judged at TT with the workload's activity. Each SRAM
+macro counts 8.3 mW, the 5.9 mW that its typical view gives at that activity
+plus the 2.5 mW that the specification assumes, so the figure is an estimate.
+The
 block's own drop, fed at its M9 pins, is 1.90% of the supply, under its 2%
 limit. The GPU's grid adds its own drop from the bumps to these pins, and the
 two add, so the top level must budget its share on top of the block's.
@@ -205,7 +208,12 @@ Clock
 
 ``clk`` enters at mid-height on the west edge. The tree inside the block is
 BUFx12 in SLVT, and the SRAM macros hang on taps about 40 ps ahead of the
-flip-flops, inside the skew target.
+flip-flops, inside the skew target. The insertion delay below was measured
+by ``clock-report`` on the final database of run M10, over all 8,885 clock
+sinks with the macros included, with parasitics extracted by OpenRCX from the
+routed wires and each corner's cell libraries.
+The SS and FF figures of the macro clock pins rest on the macro's typical
+view and are estimates.
 
 .. list-table:: Clock insertion delay from the ``clk`` pin, every sink
    :header-rows: 1

@@ -332,7 +332,7 @@ M1 and M2 carry the rails. M5 straps cross the macros to reach their M4 supply
 pins. An M8 and M9 mesh spans the block, and its M9 straps run to the north
 and south edges, where they are the block's supply pins and join those of the
 abutted neighbours. Static drop is judged at the typical corner, fed at the M9
-pins, with 2.5 mW for each macro. The block's limit is 2% of the supply on
+pins, with 2.5 mW for each macro added to what its typical view gives. The block's limit is 2% of the supply on
 each rail. The GPU's own grid above the M9 straps has a share of its own,
 since the drops of the two levels add.
 

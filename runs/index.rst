@@ -284,3 +284,15 @@ so they are estimates.
      - 67,310 placed
      - 20,159
      - :doc:`m9_closure`
+   * - M10
+     - frozen RTL, release commit c2b9e73
+     - GDS, ECO, full sign-off (``SIGNOFF PASS``) and own checks, from a
+       clean checkout
+     - +17.8 (func SS, extracted)
+     - 0
+     - +2.3 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 67,310 placed
+     - 20,159
+     - :doc:`m10_release`

@@ -1,0 +1,100 @@
+Moraine-RAST release 1.0
+========================
+
+Release 1.0 of ``moraine_rast`` is commit c2b9e73, with the RTL frozen at
+commit 24ed05c and built at two blend lanes. Run M10 built it with one
+``make signoff`` at 8 threads from a clean checkout with an empty ``build/``
+folder, from synthesis to GDS with the ECO stage, the hand-off views, the
+whole sign-off command and every own check. The sign-off command gave
+``SIGNOFF PASS`` with an empty pending list, and every own check passed.
+Commits after c2b9e73 in the release change only documents and run records.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What ran
+     - Result in M10
+   * - Flow
+     - synthesis, floorplan, placement, clock tree, global and detailed
+       routing, the ECO stage, fill and GDS
+     - routed with 0 router violations, ECO stage with 3 hold buffers on 6 routed nets and 0 violations
+   * - Sign-off command
+     - ``signoff run signoff/moraine_rast.toml --record`` on every item:
+       lock, design, bench, coverage, mutants, gate-level simulation,
+       size, equivalence, structure, crossings, placement, macros, grid,
+       routing, power, IR drop, DRC, LVS, corners, parasitics, slack,
+       clocks, electrical, SDC, constraints, exceptions and goals
+     - ``SIGNOFF PASS``
+   * - Release bars
+     - ``signoff run signoff/moraine_rast.toml --release`` on M10's final
+       database, after M10
+     - ``SIGNOFF PASS``, with the benches at 4 and 8 lanes left out of
+       coverage (lines 99.5%, branches 97.4%)
+   * - Own checks
+     - ``scan-sim``, ``xcheck``, ``column-sim``, ``elab-lanes``,
+       ``check-vt``, ``check-outline``, ``check-chain-pins``,
+       ``check-column``, ``clock-report`` and ``compare-models``, each also
+       on a damaged input, where it must fail
+     - all pass, and all fail on their damaged inputs
+   * - Hand-off views
+     - ``make views``: GDS, LEF, netlist, SPEF, SDC of each mode, pin-order
+       file, and an early and a late Liberty view at SS, TT and FF
+     - written from the final database
+   * - Landing check
+     - ``make ci`` on a clean clone of c2b9e73 with an empty home folder
+     - passed in 16.6 minutes at 4 threads, beside run M10
+
+What was not run
+----------------
+
+Some checks ran in part, or not at all, and their figures must be read with
+that in mind:
+
+- The DRC deck ran on 44 of the die's 216 windows, which is what the sign-off
+  command checks on a die of this size. The router's own check covered the
+  whole die and found no violation. In the checked windows, the deck's
+  markers in the 16 rules that stock ASAP7 blocks also break were counted
+  but not judged.
+- ASAP7 has no LVS deck. The sign-off command traced the GDS's metal and vias
+  to the cells' pins (no opens, no shorts, every port labelled) and extracted
+  no devices.
+- The kit has no antenna rules, so no antenna check ran.
+- The SRAM macros are black boxes in DRC and LVS, taken as their LEF pins.
+- No flat timing of the column was run. The block is the only level, and the
+  chain seam between two instances rests on the 330 ps budgets at each end.
+  The column was checked by geometry (``check-column``) and by an
+  eight-instance RTL simulation (``column-sim``), not by a merged GDS.
+- Mutants are drawn at the built lane count of two. The other legal counts,
+  4 and 8, ran the blend-order bench only.
+- Scan was checked by a shift simulation through every chain of the final
+  netlist. No test patterns were generated and no fault coverage is given.
+- Switching activity comes from a simulation without cell delays, so the
+  power figure leaves out glitch power.
+- The kit has one set of extraction rules, so the same wire parasitics serve
+  SS, TT and FF, and only the cells change between corners.
+- The command set mutant 105 (the raster walk's load held at 1) aside, and
+  mutant 96 survived. It removes a term of the blend hazard that only
+  8 lanes can reach, while mutants are drawn at 2.
+
+Estimates
+---------
+
+The SRAM macro has only a typical timing and power view. Every figure that
+rests on it is an estimate:
+
+- setup and hold at SS and FF on every path that starts or ends at a macro,
+  which carry a 10% derate on the macro's typical arcs;
+- the macros' clock pin load in the insertion and skew figures at SS and FF;
+- power, of which 66.8 mW of the 83.4 mW total is the macros' share, since
+  each macro counts the 5.9 mW that its typical view gives at the workload's
+  activity plus the 2.5 mW that the specification assumes;
+- the static IR drop (1.90% on VDD, 1.85% on VSS), which takes the same
+  8.3 mW for each macro.
+
+The Liberty models' port paths end at registers, not at the macros, so the
+models' comparison with the extracted block does not rest on the macro's
+view.
