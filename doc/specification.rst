@@ -56,6 +56,46 @@ Units
      - Wrappers for the macro, the integrated clock gate and the reset
        synchronizer.
 
+Size
+----
+
+The plan counted 47,000 cells before the RTL was written. The table gives
+the synthesized cells of release 1.1 (run M11) at 2 blend lanes. With the
+eight macros in the depth and blend rows they add up to 50,936, which
+sign-off counts as 50,928 cells without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesized
+   * - ``rast_raster``
+     - 12,000
+     - 17,401
+   * - ``rast_depth``
+     - 12,000
+     - 13,329
+   * - ``rast_blend``
+     - 15,000 at 4 lanes
+     - 10,986
+   * - ``rast_resolve``
+     - 3,500
+     - 5,406
+   * - ``rast_input`` and ``rast_tile_ctrl``
+     - 3,000
+     - 2,404
+   * - ``rast_quad_out``, ``rast_chain``, reset and top level
+     - 1,500
+     - 1,410
+
+The raster's planned 12,000 was an estimate made before its arithmetic was
+known, and 17,401 is now its planned size. A quad needs 48 edge signs and 8
+depths every cycle, which takes about 1,050 bits of adders and 36 carry
+chains of 20 bits, and ABC maps them at 6 to 13 cells a bit to meet 943 ps.
+Three redesigns of the raster (runs A1 to A3) and two synthesis settings
+came no lower than this.
+
 Memories
 --------
 

@@ -375,3 +375,15 @@ so they are estimates.
      - 54,557 placed
      - 16,975
      - :doc:`m12_landing`
+   * - R11
+     - release 1.1 (checkout of c7a29e1 on the database of run M12)
+     - ``signoff run --record`` only (``SIGNOFF PASS``, 28 passed), which
+       wrote the release 1.1 record into ``runs/signoff.csv``
+     - +11.0 (func SS, extracted)
+     - 0
+     - +2.6 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 54,557 placed
+     - 16,975
+     - :doc:`m12_landing`

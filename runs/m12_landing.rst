@@ -24,3 +24,24 @@ check and fault demonstration passed::
 So the landing commit rebuilds release 1.1 exactly. Its ECO stage had
 nothing to repair here, so the windowed routing itself ran only in run E11.
 
+Record of release 1.1 (run R11)
+-------------------------------
+
+Run M11's ``--record`` rewrote ``runs/signoff.csv`` in its own checkout,
+and that file was never committed, so the committed record still held
+release 1.0's figures and a plain ``signoff run`` on a 1.1 database failed
+its record check (die 16,975 um2 recorded as 20,159, power 81.09 mW as
+83.40). Run R11 wrote the 1.1 record again: ``signoff run
+signoff/moraine_rast.toml --record`` from a checkout of c7a29e1, with the
+current lock beside it (whose outline goal is the 1.1 outline), on the
+database of this run, which is bit for bit M11's through routing. It gave
+``SIGNOFF PASS`` with 28 checks passed, in about 10 minutes.
+
+.. code-block:: text
+
+   figures: bench_depth_tile_cycles=128 synth_cells=50928 die_area_um2=16975 core_area_um2=16405
+   cell_area_um2=7339.9 wire_length_um=2.9896e+05 power_mw=81.09 period_ns=0.943
+   setup_slack_ns=0.01097 hold_slack_ns=0.002584 timed_endpoints=44421 exceptions=8
+   excepted_endpoints=6 max_delays_ns=5.943
+   SIGNOFF PASS moraine_rast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+

@@ -86,7 +86,7 @@ load_ff = 10
 figure = "bench_depth_tile_cycles"
 max = 128
 
-# Outline frozen at RTL freeze from 56% utilization, height 1.5 times width
+# Outline frozen at the release 1.1 RTL freeze from 56% utilization, height 1.5 times width
 [[goal]]
 figure = "die_area_um2"
-max = 20281.4
+max = 16975.1

@@ -26,6 +26,13 @@ unchanged. What the run
 covered and what it did not is set out in the release notes (Moraine-RAST
 release notes, in `doc/`).
 
+The 1.1 commit lacked its sign-off record. Run M11's `--record` rewrote
+`runs/signoff.csv` in its own checkout only, so the committed file still held
+release 1.0's figures and a plain `signoff run` on a 1.1 database failed the
+record check. Run R11 wrote the 1.1 record again on run M12's database, and
+it was committed after c7a29e1. To check a rebuild of 1.1, take
+`runs/signoff.csv` from that commit.
+
 ## Targets and results
 
 Every figure below comes from run M11 on commit 62c07c8.
@@ -94,11 +101,10 @@ clock group, 197 shift between clock groups and 1,295 at ports (run H11).
 
 Open:
 
-- The raster has 17,401 cells against the 12,000 that the specification
-  planned. Three redesigns were tried (runs A1 to A3), and the best, A2, is
-  released. What remains is the arithmetic that 48 edge signs and 8 depths a
-  cycle need, mapped by ABC for the 943 ps clock. It stands in
-  `signoff/pending` as `raster-cells`.
+- The raster has 17,401 cells. The specification first planned 12,000,
+  an estimate made before its arithmetic was known. Three redesigns (runs
+  A1 to A3) came no lower, so the specification now plans the measured
+  size, with that reason (Moraine-RAST specification, Size).
 - Skew at SS is 77.2 ps against 80 ps, and setup at SS has 11.0 ps of
   margin, both less than in 1.0. Hold at FF closes with 2.6 ps of margin.
   The top level should time the block's FF hold flat with its own clock
