@@ -21,10 +21,10 @@ ci:
 # damaged input. Simulations first, then the layout, then the views.
 OWN_CHECKS := elab-lanes elab-lanes-fault xcheck xcheck-fault column-sim column-sim-fault \
 	scan-sim scan-sim-fault \
-	check-vt check-vt-fault check-outline check-outline-fault \
+	check-spares check-spares-fault check-vt check-vt-fault check-outline check-outline-fault \
 	check-chain-pins check-chain-pins-fault check-column check-column-fault \
 	clock-report clock-report-fault \
-	views-fault compare-models compare-models-fault
+	views-fault compare-models compare-models-fault check-base-fault mask-diff-fault
 OWN_LOGS := build/signoff/own
 
 .PHONY: signoff own-checks
@@ -42,10 +42,12 @@ own-checks: final views
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off
-# command on every item, and the own checks
+# command on every item, the record of the placed base that a metal-only
+# revision is checked against, and the own checks
 signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory release-record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -201,3 +201,80 @@ scripts and run records.
      - The cause is written from a measured table of the 1.0 netlist before
        any change.
      - run A0 (``scripts/area_table.py``), then runs A1 to A3
+
+Releases 1.2 and 1.2.1
+----------------------
+
+The plan for release 1.2 (spare cells at the 1.1 outline) and release 1.2.1
+(the reserved-bit error, made in metal only) was reviewed against the
+requirements and the release 1.1 design, by reading its RTL, bench, flow
+scripts and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 20
+     - high
+     - Port buffering only buffers inputs that have loads, and the 17
+       reserved tiler pins have none, the same gap that left the scan ports
+       bare in run F6. A fix in metal would then have to take the pins
+       straight into spare gates, which breaks the port-buffer rule. The
+       pins are also at the north end of the west edge, about 66 um from the
+       type decode, with some 380 ps of the cycle left at SS.
+     - Release 1.2 puts a held buffer on every reserved pin, output open,
+       and a spare group sized for the fix between the pins and the error
+       register. The fix is mapped and timed on a 1.2 candidate before 1.2
+       is frozen.
+     - open
+   * - 21
+     - high
+     - The bench draws every unused bit at random, the reserved ones too. On
+       the 1.2.1 netlist almost every beat would raise the error, so the
+       bench fails, and a model change alone would bury every other error
+       case and the stray-return case under reserved-bit errors.
+     - Random fill keeps bits 255:239 at 0. Only the error run sets them:
+       each alone, with each other tiler error, on a plane beat, on a beat
+       held in the skid buffer and during reset, still in twelve runs. The
+       interface description and the model's error rule change together with
+       the bench.
+     - open
+   * - 22
+     - high
+     - A spare scan flip-flop with its clock tied is an unclocked register
+       that breaks its chain, and one left off the chains fails the shift
+       simulation. On the tree, some 70 new sinks meet an SS skew that had
+       2.8 ps to spare.
+     - The spare flip-flops are added before the stitch, clocked from the
+       free tree, with scan enable on ``scan_en`` and only D tied. They are
+       chained and balanced like every other flip-flop, and insertion and
+       skew are compared with 1.1 at every corner.
+     - open
+   * - 23
+     - medium
+     - Including the base configuration in the 1.2.1 one would bring along
+       its design file, which names the 1.2 RTL, and its ``unread_input``
+       entry for the reserved bits, so the RTL check fails and a reason that
+       is no longer true stays in.
+     - 1.2.1 has a configuration of its own: the patched RTL, the netlist
+       synthesized from it, and a frozen table that holds base layers, pins,
+       pin order, outline and clock tree to the 1.2 database. It has no entry
+       for the reserved bits.
+     - open
+   * - 24
+     - medium
+     - The flow's timing ECO stage adds and resizes cells and fills again,
+       so a change made before it, or any repair after it, is not metal-only.
+       The frozen check compares against a base rebuilt in the same run,
+       which says nothing about whether that rebuild matches the 1.2 masks.
+     - The change goes onto 1.2's final database after the timing ECO
+       stage, in a stage that runs no repair and stops on any added, moved
+       or resized cell. Release 1.2 records its placed instances and a
+       digest of its GDS base layers, and the rebuilt base is compared with
+       them before the change is applied.
+     - open

@@ -503,3 +503,71 @@ chain ends on the first stage of the reset synchronizer. In ``shift`` the
 clock runs at 5 ns with ``test_mode`` and ``scan_en`` at 1, and in
 ``capture`` at 5 ns with ``scan_en`` at 0. Every port is held to half the scan
 period in both test modes.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a late fix can be
+made in metal and vias without new base layers. They are not in the
+synthesized netlist, so the outline, which comes from that netlist at 56%,
+stays where release 1.1 froze it, and they take free sites of the core.
+
+A spare group holds one cell of each kind that small fixes need, all LVT and
+at the smallest drive that the flow allows, with a tie of each polarity for
+their inputs. ASAP7 has no mux cell, so an AO22 with the group's inverter
+serves as the two-input mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Inputs tied
+   * - two-input NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - low, high
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx2``
+     - low
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - low, high
+   * - two-input mux
+     - ``AO22x1``
+     - low
+   * - scan flip-flop
+     - ``SDFHx1``
+     - D low
+   * - ties
+     - ``TIELOx1``, ``TIEHIx1``
+     -
+
+Groups sit on a grid that is denser where the logic is: three columns in the
+west column, three in the centre and one in the east strip, each with ten
+rows over the core height, none inside a macro keep-out. That is 70 groups
+and 700 cells, about 1.5% of the logic cells. On the 1.1 placement every
+flip-flop had a group within 13.6 um, and the floorplan check holds every
+flip-flop to 15 um. The groups are put in after global placement and
+legalized with the rest. Every spare gate and tie is held (``dont_touch``)
+from then on, so no repair resizes or removes it. The spare check
+(``make check-spares``) confirms on the finished block that every group is
+complete, with its cells as placed and its unused inputs still tied.
+
+A spare flip-flop must be a normal sink of the tree and a normal cell of its
+chain. A flip-flop with a tied clock would be an unclocked register that
+stops its chain, and a held one stops the tree builder, which must connect
+its clock. So the spare flip-flops go in before the scan stitch with their
+clock on the free tree (never behind a clock gate), scan enable on
+``scan_en`` and only D tied. They are stitched and built into the tree like
+any other flip-flop, and a fix then changes only D. They stay free after the
+tree too, because hold repair cannot put a buffer in front of a held cell's
+scan input (RSZ-3009 stopped the first trial). No repair resizes them, since
+their only paths are shift paths, and the spare check would show it.
+
+The 17 reserved tiler pins (``tiler_data[255:239]``, at the north end of the
+west edge) drive nothing, so port buffering passes them by. A metal-only fix
+can connect a buffer but cannot add one, so each of them gets a held buffer
+at its pin with its output open, as the scan ports have. A group sized for a
+fix that reads them (14 NOR2, 8 NAND2, 2 inverters, 2 buffers, an AOI22 and
+an OAI22, with ties) sits a quarter of the way from those pins to the input
+unit's error register, where the 17 wires meet.

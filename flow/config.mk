@@ -76,8 +76,18 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # Bins are capped a little above the 60 % planned for the west column and center
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RAST_FLOW)/global_place_post.tcl
 export RAST_SCAN_CHAINS = 16
+# Spare groups go in after global placement, ahead of the stitch: columns in
+# the west column, the centre and the east strip, rows over the core. The
+# reserved tiler pins get held buffers and a group for their fix.
+export RAST_SPARE_COLUMNS_WEST = 3
+export RAST_SPARE_COLUMNS_CENTER = 3
+export RAST_SPARE_COLUMNS_EAST = 1
+export RAST_SPARE_ROWS = 10
+export RAST_RESERVED_LOW = 239
+export RAST_RESERVED_HIGH = 255
+export RAST_RESERVED_ERROR_FLOP = u_input/input_error*
 # Setup repair after legalization, in the detailed placement step
 export POST_DETAIL_PLACE_TCL = $(RAST_FLOW)/place_repair.tcl
 export RAST_PLACE_SETUP_MARGIN = 0

@@ -3,6 +3,18 @@
 namespace eval rast {
     variable macro_master fakeregfile_128x64
     variable scan_master_pattern {^SDFHx[0-9]+_ASAP7_75t_[LRS]+$}
+    # Spare kinds, their cells and the tie on their inputs
+    variable spare_kinds {
+        nand2 NAND2x1_ASAP7_75t_L low
+        nor2 NOR2x1_ASAP7_75t_L high
+        inv INVx1_ASAP7_75t_L low
+        buf BUFx2_ASAP7_75t_L low
+        aoi22 AOI22x1_ASAP7_75t_L low
+        oai22 OAI22x1_ASAP7_75t_L high
+        mux AO22x1_ASAP7_75t_L low
+        flop SDFHx1_ASAP7_75t_L low
+    }
+    variable tie_masters {low TIELOx1_ASAP7_75t_L high TIEHIx1_ASAP7_75t_L}
 }
 
 proc rast::setting {name {default ""}} {
@@ -150,6 +162,14 @@ proc rast::port_net {name} {
         error "no port $name"
     }
     return [$bterm getNet]
+}
+
+# Spare cells
+proc rast::spares {} {
+    return [lmap inst [[rast::block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set inst
+    }]
 }
 
 # Buffers and inverters that port buffering and repair put on a scan path

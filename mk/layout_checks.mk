@@ -1,4 +1,4 @@
-# Layout checks of the finished block: Vt mix, outline, chain pins, column of eight, clock tree
+# Layout checks of the finished block: spares, Vt mix, outline, chain pins, column of eight, clock tree
 
 LAYOUT_CHECKS := $(CURDIR)/build/layout_checks
 LAYOUT_DB ?= $(RESULTS)/6_final.odb
@@ -14,7 +14,7 @@ COLUMN_LEF ?= $(CURDIR)/build/views/moraine_rast.lef
 CLOCK_REPORT_DIR ?= $(LAYOUT_CHECKS)/clock
 CLOCK_ALLOW_IDEAL ?= 0
 
-.PHONY: check-vt check-vt-fault check-outline check-outline-fault check-chain-pins check-chain-pins-fault \
+.PHONY: check-spares check-spares-fault check-vt check-vt-fault check-outline check-outline-fault check-chain-pins check-chain-pins-fault \
 	check-column check-column-fault column-abstract clock-report clock-report-fault
 
 # A fault target passes only when the check ran and reported violations:
@@ -27,6 +27,19 @@ define fault_verdict
 		echo "$(1) did not report violations on the damaged input (exit status $$status)"; exit 1; \
 	fi
 endef
+
+# Spare groups and the reserved pins' buffers, on the finished block
+check-spares:
+	RAST_DB=$(LAYOUT_DB) $(LAYOUT_OPENROAD) scripts/check_spares.tcl
+
+check-spares-fault:
+	RAST_DB=$(LAYOUT_DB) RAST_FAULT_DB=$(LAYOUT_FAULTS)/spares.odb $(LAYOUT_OPENROAD) scripts/check_spares_fault.tcl
+	@RAST_DB=$(LAYOUT_FAULTS)/spares.odb $(LAYOUT_OPENROAD) scripts/check_spares.tcl > $(LAYOUT_FAULTS)/check_spares.log 2>&1; \
+	status=$$?; cat $(LAYOUT_FAULTS)/check_spares.log; \
+	$(call fault_verdict,check_spares,$(LAYOUT_FAULTS)/check_spares.log); \
+	for fault in 'spare_west_1_5_flop is SDFHx2' 'spare_east_0_2_oai22 is not held'; do \
+		grep -q "VIOLATION: $$fault" $(LAYOUT_FAULTS)/check_spares.log || { echo "check_spares missed: $$fault"; exit 1; }; \
+	done
 
 # Vt mix
 check-vt:

@@ -291,6 +291,9 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     violation "scan chains are unbalanced: $lengths"
 }
 
+# Spare groups and the reserved pins
+source $root/scripts/spare_checks.tcl
+
 # Signals on M1 to M7: the flow's limit, the pins and any routed wire
 set top [$tech findLayer M7]
 set limit [$tech findLayer [rast::setting MAX_ROUTING_LAYER M7]]

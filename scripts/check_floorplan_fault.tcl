@@ -1,6 +1,7 @@
 # A faulty copy of a placed database for the floorplan check to catch:
-# depth macro 2 unmirrored, chain_out[5] moved 1 um east and scan_out[3]
-# driven without its port buffer
+# depth macro 2 unmirrored, chain_out[5] moved 1 um east, scan_out[3]
+# driven without its port buffer, a spare gate no longer held and
+# tiler_data[250] without its held buffer
 #
 #   RAST_DB=good.odb RAST_FAULT_DB=bad.odb openroad -exit scripts/check_floorplan_fault.tcl
 
@@ -30,6 +31,21 @@ if {[[$buffer getMaster] getName] ne [rast::setting RAST_SCAN_PORT_BUFFER BUFx2_
 set chain_net [[$buffer findITerm A] getNet]
 $port disconnect
 $port connect $chain_net
+
+set spare [$block findInst spare_center_1_4_nand2]
+if {$spare eq "NULL"} {
+    puts "check_floorplan_fault: spare_center_1_4_nand2 is missing"
+    exit 2
+}
+$spare setDoNotTouch 0
+
+set reserved [$block findInst tiler_reserved_buffer_250]
+if {$reserved eq "NULL"} {
+    puts "check_floorplan_fault: tiler_reserved_buffer_250 is missing"
+    exit 2
+}
+$reserved setDoNotTouch 0
+[$reserved findITerm A] disconnect
 
 file mkdir [file dirname $::env(RAST_FAULT_DB)]
 write_db $::env(RAST_FAULT_DB)

@@ -147,9 +147,10 @@ copy.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (1 h 38 min
 at 8 threads in run M11, the ECO stage at 4), writes the hand-off
-views, runs the whole `signoff run signoff/moraine_rast.toml --record`, and
-then the project's own checks, each with the demonstration that it fails on a
-damaged input:
+views, runs the whole `signoff run signoff/moraine_rast.toml --record`,
+writes the release record of the placed base (`make release-record`, below),
+and then the project's own checks, each with the demonstration that it fails
+on a damaged input:
 
 | Target | Check |
 |---|---|
@@ -163,6 +164,9 @@ damaged input:
 | `check-column` | eight abutted instances join chain and M9 supply with no routing |
 | `clock-report` | insertion and skew per corner over every sink, macros included |
 | `compare-models` | Liberty models against the extracted block, 10 ps on every port path |
+| `check-spares` | every spare group complete, as placed, held and tied, within 15 um of every flip-flop, and each reserved tiler pin on a held buffer |
+| `check-base-fault` | the base check (`check-base`, against the release record) fails on a copy with one cell moved a site, and names it |
+| `mask-diff-fault` | the mask comparison lists an added M4 wire alone, and fails on a moved cell |
 
 Other targets: `make ir-estimate` and `hold-classes` (floorplan estimates),
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
@@ -171,6 +175,34 @@ Other targets: `make ir-estimate` and `hold-classes` (floorplan estimates),
 It repairs what still fails on the extracted database, one corner a session,
 legalizes only the cells that it changes and routes only their nets, and
 passes the database through when nothing fails.
+
+A release from which a metal-only revision will be made keeps a record of
+its base. `make release-record` writes it from the final database and GDS
+into `runs/release_1_2/`, in three files. `instances.txt.gz` lists every
+instance with fill, taps and macros, sorted by name, as name, master, x and
+y in dbu (1,000 per um, the lower-left corner as in DEF), orientation and
+placement status. `base_layers.txt` holds a digest of every GDS layer as
+placed and one digest over the base layers, and `summary.txt` counts the
+instances by kind. Before the revision is applied, `make check-base`
+compares a rebuild of the base against the record and lists every moved,
+added, removed, re-oriented or swapped instance and every base layer that
+differs. Between the base GDS and the revised one, `make mask-diff
+MASK_OLD=...` lists the layers that differ, and each base layer among them
+is a violation. Which layers are base and which are metal or via is set in
+`scripts/gds_layers.py` (V0 goes with the vias, the local interconnect with
+the base). `check-base-fault` moves one logic cell by a site in a copy of the
+database, streams it out with the flow's own merge step and must see
+`check-base` fail on it, and `mask-diff-fault` must see a short M4 wire
+listed and passed and a moved cell fail.
+
+| Variable | Default | Used by |
+|---|---|---|
+| `RELEASE_RECORD` | `runs/release_1_2` | all but `mask-diff` |
+| `RELEASE_DB` | `$(RESULTS)/6_final.odb` | `release-record`, `check-base`, `check-base-fault` |
+| `RELEASE_GDS` | `$(RESULTS)/6_final.gds` | `release-record`, `check-base`, `mask-diff-fault` |
+| `MASK_OLD`, `MASK_NEW` | none, `$(RELEASE_GDS)` | `mask-diff` |
+| `RELEASE_WORK` | `build/release_record` | scratch lists, logs and damaged copies |
+| `RELEASE_THREADS` | 4 | OpenROAD and the fault's stream-out |
 
 ## Layout of the repository
 
@@ -181,7 +213,7 @@ passes the database through when nothing fails.
 | `tb/` | testbench and the macro's simulation model |
 | `constraints/` | SDC for every mode |
 | `flow/` | flow configuration, Tcl hooks and the pin-order file |
-| `mk/` | make rules of the ECO stage, the own checks, the views and the picture |
+| `mk/` | make rules of the ECO stage, the own checks, the views, the picture and the release record |
 | `scripts/` | the project's own checks and the view scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface description, integration notes, design review and release notes |
