@@ -387,3 +387,14 @@ so they are estimates.
      - 54,557 placed
      - 16,975
      - :doc:`m12_landing`
+   * - D12
+     - release 1.2 candidate (1.1's RTL with spare cells)
+     - global routing, then the 1.2.1 fix mapped as a dry run
+     - +3.2 (flow, both corners); fix paths +94.8 (func SS, estimated)
+     - 0
+     - +7.0 (flow); fix paths +48.6 (func FF, estimated)
+     - 0
+     - not run
+     - 6,741 scan flops, 70 spare groups
+     - 16,975
+     - :doc:`d12_dry_run`
