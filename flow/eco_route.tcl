@@ -192,6 +192,20 @@ read_db $input
 set_routing_layers -signal $::env(RAST_ECO_SIGNAL_LAYERS) -clock $::env(RAST_ECO_CLOCK_LAYERS)
 set block [ord::get_db_block]
 
+# Held cells (the spares) are released in this session's copy, which is
+# never written back, or cutting the block down to the windows stops on
+# them (ODB-0370). The wires found here go into a fresh copy of the input.
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+
 set channel [open $::env(RAST_ECO_ROUTE)]
 set plan [read $channel]
 close $channel
