@@ -398,3 +398,27 @@ so they are estimates.
      - 6,741 scan flops, 70 spare groups
      - 16,975
      - :doc:`d12_dry_run`
+   * - M13
+     - cb671e8 (release 1.2 candidate), continued on be0d90e
+     - detailed routing, then stopped in the ECO stage's routing (ODB-0370
+       on a held spare); continued after the fix to sign-off and own checks
+     - +14.8 (func SS, extracted)
+     - 0
+     - +1.0 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 55,514 placed
+     - 16,975
+     - :doc:`m14_release_1_2`
+   * - M14
+     - be0d90e (release 1.2 candidate), clean checkout
+     - GDS, ECO, full sign-off (``SIGNOFF PASS``), own checks (clock-report
+       fails at SS: 84.2 ps skew), release record
+     - +14.8 (func SS, extracted)
+     - 0
+     - +1.0 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 55,514 placed
+     - 16,975
+     - :doc:`m14_release_1_2`

@@ -14,6 +14,11 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master getType] in $physical || [string match ENDCAP* [$master getType]]} {
         continue
     }
+    # Held spares count, but cannot be swapped
+    if {[$inst isDoNotTouch] && ![regexp {_SL$} [$master getName]]} {
+        incr total
+        continue
+    }
     if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> stem flavor]} {
         continue
     }
