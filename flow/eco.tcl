@@ -43,6 +43,82 @@ proc eco::violators {side limit} {
     }]
 }
 
+# Macro clock taps, trimmed on the extracted wires at the slow corner
+# A tap is chosen at the tree stage for RAST_MACRO_CLOCK_LEAD ahead of the
+# flops' mean, in steps of a buffer stage and on estimated wires. Two color
+# macros came out 52 ps ahead in run M14 and set 84.2 ps of skew at SS. A
+# tap more than the tolerance early gets the Vt of its buffer that lands
+# nearest the target. The flavors share one footprint, so no wire changes,
+# and the hold round after this one repairs the macros' inputs.
+set trimmed {}
+if {$corner ne $::env(RAST_ECO_HOLD_CORNER)} {
+    proc eco::clock_arrival {pin} {
+        set arrival ""
+        foreach vertex [$pin vertices] {
+            set iterator [$vertex path_iterator rise max]
+            while {[$iterator has_next]} {
+                set value [sta::time_sta_ui [[$iterator next] arrival]]
+                if {$arrival eq "" || $value > $arrival} {
+                    set arrival $value
+                }
+            }
+            $iterator finish
+        }
+        return $arrival
+    }
+    report_worst_slack -max
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $rast::macro_master} {
+            continue
+        }
+        set arrival [eco::clock_arrival $pin]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    set target [expr {$sum / $count - [rast::setting RAST_MACRO_CLOCK_LEAD 40]}]
+    set tolerance [rast::setting RAST_ECO_TAP_TOLERANCE 5]
+    foreach tap [[ord::get_db_block] getInsts] {
+        if {![string match rast_macro_clock_tap_* [$tap getName]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        # The path iterator starts no search, so timing is brought up to
+        # date first
+        set measure {worst_slack -max; tcl::mathfunc::max {*}[lmap pin $pins {eco::clock_arrival $pin}]}
+        set error [expr {[eval $measure] - $target}]
+        if {$error >= -$tolerance} {
+            continue
+        }
+        set original [[$tap getMaster] getName]
+        regexp {^(.*_ASAP7_75t_)[A-Z]+$} $original -> stem
+        set best $original
+        set best_error $error
+        foreach flavor {L R} {
+            $tap swapMaster [[ord::get_db] findMaster $stem$flavor]
+            set trial [expr {[eval $measure] - $target}]
+            if {abs($trial) < abs($best_error)} {
+                set best $stem$flavor
+                set best_error $trial
+            }
+        }
+        $tap swapMaster [[ord::get_db] findMaster $best]
+        if {$best ne $original} {
+            lappend trimmed [$tap getName]
+        }
+        eco::note [format "%s %.1f ps from its target, %s %.1f ps as %s" [$tap getName] $error \
+            [expr {$best eq $original ? "kept at" : "now"}] $best_error $best]
+    }
+}
+
 # Work at this corner
 eco::note [format "setup WNS %.1f ps, hold WNS %.1f ps, slew %d, cap %d" \
     [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
@@ -58,7 +134,7 @@ if {$corner eq $::env(RAST_ECO_HOLD_CORNER)} {
     set setup_margin [rast::setting RAST_ECO_SETUP_MARGIN 0]
     set slew_margin [rast::setting RAST_ECO_SLEW_MARGIN 0]
     set work [expr {[worst_slack -max] < 0 || [sta::max_slew_violation_count]
-        || [sta::max_capacitance_violation_count]}]
+        || [sta::max_capacitance_violation_count] || [llength $trimmed]}]
 }
 
 if {!$work} {
@@ -179,6 +255,16 @@ eco::note "[dict size $reroute] nets to route: [lsort [dict keys $reroute]]"
 
 global_route -end_incremental
 global_connect
+
+# A round that only trimmed taps has nothing to route
+if {![dict size $reroute]} {
+    write_db $output
+    set channel [open $result w]
+    puts $channel "repaired: [llength $changed] cells, [llength $trimmed] taps trimmed, 0 nets"
+    close $channel
+    eco::note "[llength $trimmed] taps trimmed, nothing to route"
+    exit
+}
 
 # Detailed routing runs in a session of its own, on this database
 write_db $unrouted
