@@ -11,6 +11,8 @@ bench:
 # The README's test command
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
+	$(MAKE) fix-source
+	signoff run $(FIX_CONFIG) --only lock,design,bench --out build/ci/function_1_2_1
 	$(MAKE) elab-lanes elab-lanes-fault
 	$(MAKE) ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
@@ -27,10 +29,14 @@ OWN_CHECKS := elab-lanes elab-lanes-fault xcheck xcheck-fault column-sim column-
 	views-fault compare-models compare-models-fault check-base-fault mask-diff-fault
 OWN_LOGS := build/signoff/own
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks own-checks-only
 
 # Every check runs, and the target fails at the end if any of them failed
 own-checks: final views
+	@$(MAKE) --no-print-directory own-checks-only
+
+# The same on what is built already, for a patched copy of the project
+own-checks-only:
 	@mkdir -p $(OWN_LOGS)
 	@failed=""; for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1; then \
@@ -41,14 +47,15 @@ own-checks: final views
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# From a clean checkout: the flow to GDS, the hand-off views, the sign-off
-# command on every item, the record of the placed base that a metal-only
-# revision is checked against, and the own checks
-signoff: final views
+# From a clean checkout: release 1.2 rebuilt to GDS and checked against its
+# record, release 1.2.1 made on it in metal, its hand-off views, the sign-off
+# command on every item of 1.2.1, and the own checks on 1.2.1. Release 1.2
+# is signed off from its own commit.
+signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory release-record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory fix-eco fix-synth views || status=1; \
+	signoff run $(FIX_CONFIG) --record --out build/signoff/full_1_2_1 || status=1; \
+	$(MAKE) --no-print-directory fix-own-checks fix-timing || status=1; \
 	exit $$status
 
 # Elaboration at every lane count: 2, 4 and 8 must elaborate, and every other

@@ -98,8 +98,9 @@ Tiler packets
 -------------
 
 Each packet starts with a beat whose bits 3:0 give its type. Fields are
-unsigned unless marked signed (two's complement). Bits that no field uses are
-ignored.
+unsigned unless marked signed (two's complement). Bits 255:239 of every beat
+are reserved and must be 0 (see Protocol errors). Other bits that no field
+uses are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +248,16 @@ A TRIANGLE or TILE_END while no tile is open, and a TILE_BEGIN while a tile is
 open, are dropped and raise the error event. A TRIANGLE of type 4 counts as one
 packet, so its second beat is never read as a type. STATE is accepted whether
 or not a tile is open.
+
+A beat accepted with any reserved bit set (``tiler_data[255:239]``) raises
+the error event, at the same latency after its transfer as the other tiler
+errors, and is otherwise taken as if those bits were 0. This holds for every
+beat, the second beat of a type-4 TRIANGLE included. One beat raises one
+error at most, so an unknown or refused beat with reserved bits set still
+gives a single pulse. A type-4 TRIANGLE outside a tile raises its error on
+its first beat, and a reserved bit on its second beat raises one more.
+Beats offered during reset are not accepted and raise nothing. Releases up
+to 1.2 ignore the reserved bits.
 
 Setup precision
 ~~~~~~~~~~~~~~~
@@ -512,6 +523,8 @@ Requests that meet
      - Accepted, nothing written, error event.
    * - Unknown packet type, or a protocol error
      - Dropped, error event, block state unchanged.
+   * - Reserved bit set in an accepted beat
+     - Taken as if the bit were 0, error event, one pulse for the beat.
 
 Reset
 -----

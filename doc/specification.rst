@@ -571,3 +571,46 @@ at its pin with its output open, as the scan ports have. A group sized for a
 fix that reads them (14 NOR2, 8 NAND2, 2 inverters, 2 buffers, an AOI22 and
 an OAI22, with ties) sits a quarter of the way from those pins to the input
 unit's error register, where the 17 wires meet.
+
+Metal-only changes
+------------------
+
+A change after the base layers are made is a script on the final database
+of its base release, with the RTL and test changes as patches in ``eco/``.
+Release 1.2.1 is the first (``eco/1.2.1``). Its RTL raises the input error
+for a beat accepted with a reserved bit set, so the error register's D
+becomes ``D | (tiler_valid & tiler_ready & |tiler_data[255:239])``. The
+port's ``tiler_ready`` is already low in reset, which the register's own
+reset term needs, so the fix reads it instead of the internal accept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Spares
+   * - OR of bits 254:239 (NOR, NAND, NOR, NAND) and bit 255 (NOR)
+     - 11 NOR2 and 5 NAND2 of the reserved pins' group
+   * - accepted beat with a reserved bit (NAND, NOR)
+     - a NAND2 and a NOR2 of that group
+   * - drive the wire south to the register
+     - a buffer of that group
+   * - OR into D (NOR, inverter)
+     - the grid group nearest the error register
+
+The stage reads 1.2's final database, after the timing ECO and fill, and
+runs no repair. It connects the spares, global-routes the changed nets
+incrementally for their guides, and routes them in windows around each net
+with every other wire held, then writes only their new wires into an
+untouched copy of the database. An unused pin may lie under another net's
+wire, which left the router no clean access to it (run E121), so signal
+wires on M1 to M3 over a cell that the fix uses are routed again with the
+changed nets. Clock wires are always held. It fails on any added, removed, moved or
+resized cell, fill included. Before it runs, the rebuilt base is checked
+against the instances and the GDS base-layer digest that release 1.2
+recorded, and afterwards the two GDS files may differ only in metal and via
+layers.
+
+Release 1.2.1 is signed off with a configuration of its own: the patched
+RTL and bench, the netlist synthesized from the patched RTL, and a frozen
+table that holds base layers, pins, pin order, outline and clock tree to
+the 1.2 database. Mutants are drawn in the input unit and the top level.

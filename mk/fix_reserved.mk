@@ -2,7 +2,6 @@
 
 FIX_VARIANT := release_1_2_1
 FIX_PATCHES = $(sort $(wildcard $(FIX_DIR)/*.patch))
-FIX_SOURCE := build/$(FIX_VARIANT)/source
 FIX_RESULTS := $(FLOW_WORK)/results/asap7/moraine_rast/$(FIX_VARIANT)
 FIX_WORK := $(FLOW_WORK)/$(FIX_VARIANT)
 FIX_STAMPS := $(STAMPS)
@@ -13,32 +12,36 @@ FIX_ENV = RAST_FLOW_DIR=$(CURDIR)/flow RAST_SDC=$(CURDIR)/constraints/moraine_ra
 FIX_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FIX_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+FIX_CONFIG := signoff/moraine_rast_1_2_1.toml
 # A candidate of 1.2 for the dry run: global routing of the base flow
 FIX_DRY_DB ?= $(RESULTS)/5_1_grt.odb
 
 .PHONY: fix-source fix-synth fix-dry-run fix-eco fix-timing
 
-# Sources of 1.2.1: the base sources with the patches applied, and a
-# design description that names them
+# Sources of 1.2.1: a copy of the repository with the patches applied, and
+# a design description that names its sources from the project's root
+FIX_TREE := build/$(FIX_VARIANT)/tree
+FIX_DESIGN := build/$(FIX_VARIANT)/design.json
+
 $(FIX_STAMPS)/fix_source.hash: FORCE
-	$(call content_hash,$@,$(FIX_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv))
+	$(call content_hash,$@,$(FIX_PATCHES) design.json Makefile verify.mk $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv mk/*.mk scripts/* flow/* signoff/* runs/release_1_2/*))
 
 $(FIX_STAMPS)/fix_source.done: $(FIX_STAMPS)/fix_source.hash
-	rm -rf $(FIX_SOURCE) && mkdir -p $(FIX_SOURCE)
-	cp -r rtl tb model $(FIX_SOURCE)/
-	for patch in $(FIX_PATCHES); do patch -d $(FIX_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(FIX_TREE) && mkdir -p $(FIX_TREE)
+	rsync -a --exclude /build --exclude /.git ./ $(FIX_TREE)/
+	for patch in $(FIX_PATCHES); do patch -d $(FIX_TREE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 -c 'import json, sys; \
-		design = json.load(open("design.json")); root = sys.argv[1] + "/"; \
+		design = json.load(open(sys.argv[1] + "/design.json")); root = sys.argv[1] + "/"; \
 		design["files"] = [root + f for f in design["files"]]; \
 		design["bench"]["files"] = [root + f for f in design["bench"]["files"]]; \
 		design["model"] = root + design["model"]; \
-		json.dump(design, open(root + "design.json", "w"), indent=1)' $(FIX_SOURCE)
+		json.dump(design, open(sys.argv[2], "w"), indent=1)' $(FIX_TREE) $(FIX_DESIGN)
 	@touch $@
 
 fix-source: $(FIX_STAMPS)/fix_source.done
 
 # Synthesis of the patched RTL, as the base flow synthesizes
-FIX_RTL = $(sort $(wildcard $(CURDIR)/$(FIX_SOURCE)/rtl/*.sv))
+FIX_RTL = $(sort $(wildcard $(CURDIR)/$(FIX_TREE)/rtl/*.sv))
 
 $(FIX_STAMPS)/fix_synth.done: $(FIX_STAMPS)/fix_source.done $(STAMPS)/yosys.hash
 	$(FIX_ORFS) RTL_FILES='$(FIX_RTL)' do-yosys-canonicalize do-yosys
@@ -71,7 +74,12 @@ FIX_ENV_ROUTE = RAST_FLOW_DIR=$(CURDIR)/flow RAST_ECO_REPORTS=$(FIX_WORK) \
 $(FIX_STAMPS)/fix_eco.hash: FORCE
 	$(call content_hash,$@,$(FIX_SCRIPTS) mk/fix_reserved.mk,$(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_ROUTE_MARGIN))
 
-$(FIX_STAMPS)/fix_eco.done: $(STAMPS)/final.done $(FIX_STAMPS)/fix_eco.hash $(FIX_BASE_CHECK)
+# The rebuilt base must equal the record of release 1.2 before the change
+$(FIX_STAMPS)/check_base.done: $(STAMPS)/final.done
+	$(MAKE) --no-print-directory check-base
+	@touch $@
+
+$(FIX_STAMPS)/fix_eco.done: $(FIX_STAMPS)/check_base.done $(FIX_STAMPS)/fix_eco.hash
 	@mkdir -p $(FIX_WORK) $(FIX_RESULTS)
 	rm -f $(FIX_RESULTS)/6_*
 	$(FIX_ENV_ROUTE) RAST_FIX_BASE=$(FIX_BASE) RAST_FIX_UNROUTED=$(FIX_WORK)/unrouted.odb RAST_FIX_PLAN=$(FIX_WORK)/route_plan.txt \
@@ -93,6 +101,9 @@ $(FIX_STAMPS)/fix_eco.done: $(STAMPS)/final.done $(FIX_STAMPS)/fix_eco.hash $(FI
 
 fix-eco: $(FIX_STAMPS)/fix_eco.done
 
+$(FIX_RESULTS)/6_final.odb $(FIX_RESULTS)/6_final.gds $(FIX_RESULTS)/6_final.v: $(FIX_STAMPS)/fix_eco.done
+	@test -f $@
+
 # Timing into the error register before and after, extracted, setup at SS
 # and hold at FF
 fix-timing: $(FIX_STAMPS)/fix_eco.done
@@ -108,3 +119,24 @@ fix-timing: $(FIX_STAMPS)/fix_eco.done
 			if [ $$stage = after ] && [ $$status -ne 0 ]; then tail -20 $(FIX_WORK)/timing_$${stage}_$$corner.log; exit 1; fi; \
 		done; \
 	done
+
+# The own checks of 1.2.1 run in the patched copy, on the 1.2.1 database and
+# the hand-off views that the project's build folder holds. The outline
+# check judges the frozen netlist of the base, and the mask comparison holds
+# every base layer of 1.2.1 to the base's.
+FIX_OWN_LOGS := build/signoff/own_$(FIX_VARIANT)
+FIX_OWN_VARS = RESULTS=$(FIX_RESULTS) OUTLINE_NETLIST_DB=$(RESULTS)/2_1_floorplan.odb \
+	VIEWS=$(CURDIR)/build/views VIEWS_WORK=$(CURDIR)/build/views_work COLUMN_LEF=$(CURDIR)/build/views/moraine_rast.lef \
+	RELEASE_DB=$(RESULTS)/6_final.odb RELEASE_GDS=$(RESULTS)/6_final.gds RELEASE_RECORD=$(RELEASE_RECORD) \
+	OWN_LOGS=$(CURDIR)/$(FIX_OWN_LOGS) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: fix-own-checks
+
+fix-own-checks: $(FIX_STAMPS)/fix_eco.done $(FIX_STAMPS)/fix_source.done
+	@status=0; \
+	$(MAKE) --no-print-directory -C $(FIX_TREE) own-checks-only $(FIX_OWN_VARS) || status=1; \
+	if $(MAKE) --no-print-directory mask-diff MASK_OLD=$(RESULTS)/6_final.gds MASK_NEW=$(FIX_RESULTS)/6_final.gds \
+		> $(FIX_OWN_LOGS)/mask-diff.log 2>&1; then echo "PASS  mask-diff (1.2 against 1.2.1)"; \
+	else echo "FAIL  mask-diff (see $(FIX_OWN_LOGS)/mask-diff.log)"; status=1; fi; \
+	exit $$status
+

@@ -422,3 +422,15 @@ so they are estimates.
      - 55,514 placed
      - 16,975
      - :doc:`m14_release_1_2`
+   * - E121
+     - release 1.2.1 (``eco/1.2.1``) on M13's database, two attempts
+     - metal-only stage, then the whole sign-off command with the 1.2.1
+       configuration (``SIGNOFF PASS``, 30 passed, on the second attempt)
+     - +14.9 (func SS, extracted); fix paths +87.8
+     - 0
+     - +1.0 (func FF); fix paths +49.8
+     - 0
+     - 0 (router and deck); first attempt 1 short
+     - 125,827 cells, none added, moved or resized
+     - 16,975
+     - :doc:`e121_metal_fix`

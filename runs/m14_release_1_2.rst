@@ -52,8 +52,30 @@ clock pins of color macros 2 and 3, at 200.1 and 203.5 ps, where the next
 macro is at 216.1 ps. Their taps were chosen at the clock tree stage for
 40 ps ahead of the flip-flops' mean and came out 48.5 ps ahead there (run
 D12's tree) and 52 ps ahead after routing. About 8 ps more delay on those two
-taps would bring the skew to the 77.2 ps of 1.1. That needs a new tree, so a
-new base, and it was not tried in this run.
+taps would bring the skew to the 77.2 ps of 1.1.
+
+A probe on M14's final database swapped only the two tap buffers
+(``rast_macro_clock_tap_6`` and ``_7``, BUFx12 in SLVT) to another Vt of
+the same footprint, which needs no new wire, and ran ``clock-report`` again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap buffers of color macros 2 and 3
+     - Skew SS / TT / FF
+   * - SLVT (as built)
+     - 84.2 / 64.7 / 54.6 ps
+   * - LVT
+     - 76.9 / 60.5 / 52.1 ps
+   * - RVT
+     - 68.2 / 53.7 / 48.3 ps
+
+With RVT taps the earliest sink at SS is color macro 0 at 216.1 ps and
+every corner is below 1.1's figure. The macros' clocks then come later, so
+their input hold at FF must be repaired again, and the change belongs in
+the flow (a trim of the macro taps on the extracted database, ahead of the
+ECO stage's hold round) and a new release run. Neither was done in this
+session.
 
 Against release 1.1
 -------------------
@@ -119,5 +141,6 @@ macros) and the digests of 46 GDS layers, 18 of them base layers.
 What was not done
 -----------------
 
-The candidate is not released, because of the skew at SS. The fix for the
-two macro taps was not tried.
+The candidate is not released, because of the skew at SS. The tap trim was
+only probed on the final database, with no hold repair and no sign-off run
+after it.

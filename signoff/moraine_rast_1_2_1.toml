@@ -1,7 +1,7 @@
 # Release 1.2.1: the reserved-bit error, made in metal on the database of release 1.2
 include = "signoff/moraine_rast.limits.toml"
 name = "moraine_rast-1.2.1"
-design = "build/release_1_2_1/source/design.json"
+design = "build/release_1_2_1/design.json"
 
 [files]
 synth = "build/flow/results/asap7/moraine_rast/release_1_2_1/1_2_yosys.v"
@@ -24,7 +24,7 @@ sdc = ["constraints/moraine_rast.sdc"]
 # Register-file macro
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/release_1_2_1/source/tb/models/fakeregfile_128x64.sv"]
+model = ["build/release_1_2_1/tree/tb/models/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]
@@ -42,13 +42,13 @@ reason = "rst_n is asynchronous to clk and enters the two-stage reset synchroniz
 # The other legal lane counts, 4 and 8
 [[extra_bench]]
 top = "moraine_rast_tb"
-files = ["build/release_1_2_1/source/model/rast_model.sv", "build/release_1_2_1/source/tb/moraine_rast_tb.sv"]
+files = ["build/release_1_2_1/tree/model/rast_model.sv", "build/release_1_2_1/tree/tb/moraine_rast_tb.sv"]
 defines = ["RAST_BLEND_LANES=4"]
 plusargs = ["+test=blend_order"]
 
 [[extra_bench]]
 top = "moraine_rast_tb"
-files = ["build/release_1_2_1/source/model/rast_model.sv", "build/release_1_2_1/source/tb/moraine_rast_tb.sv"]
+files = ["build/release_1_2_1/tree/model/rast_model.sv", "build/release_1_2_1/tree/tb/moraine_rast_tb.sv"]
 defines = ["RAST_BLEND_LANES=8"]
 plusargs = ["+test=blend_order"]
 

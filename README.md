@@ -11,6 +11,33 @@ macros, with one flag flip-flop per word so that a new tile needs no clear.
 
 <img src="runs/layout_m11.png" width="220" alt="Final layout of run M11 without the supply grid: the west column, the depth macro wall, the center slices, the color macro wall and the pin sides">
 
+## Releases 1.2 and 1.2.1, in progress
+
+Release 1.2 is release 1.1 with spare cells: 70 groups of NAND2, NOR2,
+inverter, buffer, AOI22, OAI22, mux (AO22) and scan flip-flop with ties,
+held buffers on the 17 reserved tiler pins and a group for their fix, at the
+1.1 outline (Moraine-RAST specification, Spare cells). Its candidate,
+commit be0d90e, gave `SIGNOFF PASS` in run M14, one `make signoff` from a
+clean checkout, and its records are in `runs/signoff.csv` and
+`runs/release_1_2/` (commit 269e519). It is not released: the own clock
+report measured 84.2 ps of skew at SS, above the 80 ps target and 1.1's
+77.2 ps, because two color macros' clock taps came out 52 ps ahead of the
+flip-flops instead of 40. A probe with those two tap buffers in RVT gave
+68.2 / 53.7 / 48.3 ps at SS / TT / FF, but that change needs a new release
+run (run record M14).
+
+Release 1.2.1 makes a tiler beat with a reserved bit set raise the error
+event, in metal only on 1.2's database, from the patches and scripts in
+`eco/1.2.1/`. `make signoff` now rebuilds 1.2, checks the rebuild against
+`runs/release_1_2/`, applies 1.2.1 and signs it off with
+`signoff/moraine_rast_1_2_1.toml`. On the M13 database the stage changed no
+cell (125,827 cells, none added, moved or resized) and the sign-off
+command's frozen, equivalence, RTL, structure, mutant and timing checks
+passed, but its LVS found a short at a reserved pin buffer, so 1.2.1 is not
+signed off either (run record E121). Both stand in `signoff/pending`.
+
+Release 1.1 below is the signed-off release.
+
 ## Release 1.1
 
 Release 1.1 is commit 62c07c8. It has the same function and targets as
@@ -132,7 +159,8 @@ apply.
 
 Tools that the project needs: `signoff` (the sign-off command of this
 machine), OpenROAD-flow-scripts with OpenROAD and Yosys (with its built-in
-slang front end), Verilator, Icarus Verilog and KLayout.
+slang front end), Verilator, Icarus Verilog and KLayout, with `rsync` and
+`patch` to build release 1.2.1's patched copy.
 
 The test command, which CI runs:
 
