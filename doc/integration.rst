@@ -351,6 +351,30 @@ FF, and the models built from it, carry a 10% derate on the macros and are
 estimates where a path starts or ends at a macro. That applies to the read
 data paths inside the block, not to its ports.
 
+Changes in releases 1.2 and 1.2.1
+---------------------------------
+
+The ports, the pin-order file, the pin positions, the chain pin offsets, the
+outline (106.38 um by 159.57 um), the M9 straps, the port budgets and the
+reset rules are those of release 1.1. What changes for the top level:
+
+- Release 1.2 carries 730 spare cells and a held buffer on each of the 17
+  reserved tiler pins (``tiler_data[255:239]``), so those pins now present
+  one BUFx2 input each instead of nothing. The 70 spare flip-flops are on
+  the scan chains, which are now 421 or 422 flip-flops long.
+- From release 1.2.1 a tiler beat accepted with a reserved bit set raises
+  the error event (event bit 1 of the core) as the other tiler errors do,
+  and is otherwise taken as before. The tiler must keep
+  those bits at 0 (Moraine-RAST interface description, Protocol errors).
+  1.2.1 changes only metal and via layers against 1.2, so a 1.2 instance and
+  a 1.2.1 instance have the same base layers, pins and outline.
+- The hand-off views (``make views``) are written from the 1.2.1 database.
+  Its timing models must be read again, since the tiler inputs' arcs changed
+  with the fix, although the clock tree is 1.2's.
+- The figures elsewhere on this page are release 1.1's (run M11). The 1.2
+  candidate measured 84.2 ps of skew at SS (run M14), and its clock figures
+  are not given here until a 1.2 release closes it.
+
 Changes since release 1.0
 -------------------------
 

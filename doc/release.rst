@@ -1,8 +1,57 @@
 Moraine-RAST release notes
 ==========================
 
-Release 1.1
------------
+Release 1.2.1 (candidate)
+-------------------------
+
+Release 1.2.1 makes a tiler beat accepted with a reserved bit set
+(``tiler_data[255:239]``) raise the error event, and changes nothing else.
+It is made in metal only on release 1.2's final database, from the RTL and
+bench patches and the stage scripts in ``eco/1.2.1/``, and signed off with
+``signoff/moraine_rast_1_2_1.toml``. Run E121 applied it to the database of
+the 1.2 candidate (run M13, the same as M14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result in E121
+   * - Base check
+     - the rebuilt base equals ``runs/release_1_2/`` (``check_base: clean``)
+   * - Stage
+     - 21 spares taken, 216 nets routed (the 45 changed ones and 171 signal
+       wires over the fix's cells), 0 router violations, no cell added,
+       removed, moved or resized
+   * - Sign-off command
+     - ``SIGNOFF PASS``, 30 checks passed, frozen among them (base layers,
+       pins, pin order, outline and clock tree held), and the fault with
+       one reserved pin left open failing ``structure``
+   * - Masks
+     - M1 to M7 and V1 to V6 differ from 1.2's GDS, no base layer does
+   * - New paths
+     - setup +87.8 ps at SS from the reserved pins against the 470 ps
+       budget, hold +49.8 ps at FF, extracted
+
+Not run for 1.2.1: a ``make signoff`` from a clean checkout, which must wait
+for a released 1.2 base. The first attempt of the stage shorted one held
+wire at a pin that the fix used, and that case is now routed again with the
+fix (run record E121).
+
+Release 1.2 (candidate)
+-----------------------
+
+Release 1.2 is release 1.1 with 700 spare cells in 70 groups, 30 more for
+the reserved pins' fix and held buffers on the 17 reserved tiler pins, at
+the 1.1 outline and with 1.1's RTL, pins, chain offsets and straps. Run M14,
+one ``make signoff`` at 8 threads from a clean checkout of be0d90e, gave
+``SIGNOFF PASS`` (28 checks passed) and wrote the release record of the
+placed base (``runs/release_1_2/``, byte for byte the same as run M13's).
+Its own clock report failed at SS with 84.2 ps of skew, so be0d90e is not
+released. The taps of two color macros came out 52 ps ahead of the
+flip-flops' mean instead of 40, and the ECO stage now trims such taps by
+their buffer's Vt on the extracted wires (ce15e05). Every other own check
+passed, once the Vt check's fault script no longer stopped on a held spare.
+
 
 Release 1.1 of ``moraine_rast`` is commit 62c07c8, with the RTL frozen at
 commit 155e26d and built at two blend lanes. It has release 1.0's function,

@@ -123,6 +123,19 @@ layers changed, all metal or via, and the base digest equal:
 The layers that differ are M1 to M7 and V1 to V6. M1 and V1 change only at
 pin access. V0, M8, M9 and every base layer are unchanged.
 
+Own checks on 1.2.1 (``make fix-own-checks``, run in the patched copy of
+the project on the 1.2.1 database and views): elab-lanes, xcheck,
+column-sim, scan-sim, check-spares, check-vt, check-outline,
+check-chain-pins, check-column, views-fault, compare-models, check-base-fault
+and mask-diff-fault passed, each with its fault demonstration where it has
+one. ``clock-report`` failed at SS with 84.3 ps of skew, the base's miss
+(the rerouted signal wires moved it by 0.1 ps). The first pass of the copy's
+checks found the views' rules resolving to a database of its own, and began
+a flow there with the patched RTL, which stopped in its placement on the
+reserved pins that now have loads (``FLW-0942``). The copy is now given
+the 1.2.1 database and its own stamps by their physical path, and the
+checks after it were run again that way.
+
 What was not done
 -----------------
 

@@ -30,11 +30,12 @@ Release 1.2.1 makes a tiler beat with a reserved bit set raise the error
 event, in metal only on 1.2's database, from the patches and scripts in
 `eco/1.2.1/`. `make signoff` now rebuilds 1.2, checks the rebuild against
 `runs/release_1_2/`, applies 1.2.1 and signs it off with
-`signoff/moraine_rast_1_2_1.toml`. On the M13 database the stage changed no
-cell (125,827 cells, none added, moved or resized) and the sign-off
-command's frozen, equivalence, RTL, structure, mutant and timing checks
-passed, but its LVS found a short at a reserved pin buffer, so 1.2.1 is not
-signed off either (run record E121). Both stand in `signoff/pending`.
+`signoff/moraine_rast_1_2_1.toml`. On the database of the 1.2 candidate
+(run E121) the stage changed no cell (125,827 cells, none added, moved or
+resized), only metal and via layers differ from 1.2's GDS, and the sign-off
+command gave `SIGNOFF PASS` with 30 checks passed. It is a candidate too,
+since its base is, and no `make signoff` of it from a clean checkout has
+run yet.
 
 Release 1.1 below is the signed-off release.
 
