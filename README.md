@@ -9,7 +9,7 @@ into the tile and resolves the tile to L2. The clock is 1.06 GHz (943 ps) at
 SS, 0.63 V, 100 C. The sample buffer lives in eight 128 x 64 register-file
 macros, with one flag flip-flop per word so that a new tile needs no clear.
 
-<img src="runs/layout_m11.png" width="220" alt="Final layout of run M11 without the supply grid: the west column, the depth macro wall, the center slices, the color macro wall and the pin sides">
+<img src="runs/layout_e121.png" width="220" alt="Final layout of the release 1.2.1 candidate (run E121) without the supply grid: the west column, the depth macro wall, the center slices, the color macro wall and the pin sides">
 
 ## Releases 1.2 and 1.2.1, in progress
 
