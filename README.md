@@ -174,12 +174,16 @@ every mode, `signoff run --early` on the placed database, and the floorplan
 check on the detailed placement, which is also shown to fail on a damaged
 copy.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (1 h 38 min
-at 8 threads in run M11, the ECO stage at 4), writes the hand-off
-views, runs the whole `signoff run signoff/moraine_rast.toml --record`,
-writes the release record of the placed base (`make release-record`, below),
-and then the project's own checks, each with the demonstration that it fails
-on a damaged input:
+`make signoff` rebuilds release 1.2 from a clean checkout to GDS (about
+1 h 30 min at 8 threads in run M14, the ECO stage at 4), checks the rebuild
+against `runs/release_1_2/` (`make check-base`), makes release 1.2.1 on it
+in metal (`make fix-eco`), writes the hand-off views of 1.2.1, runs the
+whole `signoff run signoff/moraine_rast_1_2_1.toml --record`, and then the
+project's own checks on 1.2.1 in a patched copy of the project, each with
+the demonstration that it fails on a damaged input, and the mask comparison
+of the two GDS files. Release 1.2 alone is rebuilt and signed off from its
+own commit, whose `make signoff` runs `signoff/moraine_rast.toml` and
+writes the release record. The own checks:
 
 | Target | Check |
 |---|---|
