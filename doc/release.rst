@@ -49,7 +49,10 @@ placed base (``runs/release_1_2/``, byte for byte the same as run M13's).
 Its own clock report failed at SS with 84.2 ps of skew, so be0d90e is not
 released. The taps of two color macros came out 52 ps ahead of the
 flip-flops' mean instead of 40, and the ECO stage now trims such taps by
-their buffer's Vt on the extracted wires (ce15e05). Every other own check
+their buffer's Vt on the extracted wires (ce15e05). Run M15, a clean
+``make signoff`` of ce15e05, gave ``SIGNOFF PASS`` and 76.9 / 60.5 / 52.1 ps
+of skew at SS / TT / FF (by hand on its database), but its own checks had
+not finished when this was landed, so release 1.2 is not yet declared. Every other own check
 passed, once the Vt check's fault script no longer stopped on a held spare.
 
 

@@ -434,3 +434,15 @@ so they are estimates.
      - 125,827 cells, none added, moved or resized
      - 16,975
      - :doc:`e121_metal_fix`
+   * - M15
+     - ce15e05 (1.2 candidate with the macro tap trim), clean checkout
+     - GDS, ECO with 2 taps trimmed, full sign-off (``SIGNOFF PASS``);
+       stopped with the session during the own checks
+     - +14.8 (func SS, extracted)
+     - 0
+     - +1.0 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 55,514 placed
+     - 16,975
+     - :doc:`m14_release_1_2`

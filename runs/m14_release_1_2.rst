@@ -138,9 +138,54 @@ Release record
 and GDS: 125,827 instances (55,514 logic, 66,211 fill, 4,094 taps, 8
 macros) and the digests of 46 GDS layers, 18 of them base layers.
 
+Run M15, with the trim
+----------------------
+
+Run M15 is one ``make signoff`` at 8 threads from a clean checkout of
+ce15e05, which adds the trim to the ECO stage. The flow repeated M14 up to
+the ECO stage. Its slow round trimmed the two taps and its fast round
+repaired the same 5 hold endpoints as in M14:
+
+.. code-block:: text
+
+   eco slow: rast_macro_clock_tap_6 -13.5 ps from its target, now -5.8 ps as BUFx12_ASAP7_75t_L
+   eco slow: rast_macro_clock_tap_7 -10.8 ps from its target, now -2.0 ps as BUFx12_ASAP7_75t_L
+   eco slow: 2 taps trimmed, nothing to route
+
+``clock-report`` on M15's final database, run by hand beside the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Latest sink
+     - Skew, 1.1 (M11)
+     - Skew, M14
+     - Skew, M15
+   * - SS
+     - 284.3 ps
+     - 77.2 ps
+     - 84.2 ps
+     - 76.9 ps
+   * - TT
+     - 215.2 ps
+     - 59.6 ps
+     - 64.7 ps
+     - 60.5 ps
+   * - FF
+     - 178.2 ps
+     - 50.8 ps
+     - 54.6 ps
+     - 52.1 ps
+
+The sign-off command on M15's database gave ``SIGNOFF PASS`` with 28 checks
+passed and the same figures as M14 (setup +14.8 ps at SS, hold +1.0 ps at
+FF, 81.56 mW), so the trim cost no slack that sign-off sees.
+
 What was not done
 -----------------
 
-The candidate is not released, because of the skew at SS. The tap trim was
-only probed on the final database, with no hold repair and no sign-off run
-after it.
+Run M15 had not finished its own checks when the session's work was
+landed, and it stopped with the session. Release 1.2 is therefore not
+declared, and its release record is still M14's. The 1.2.1 stage was not
+run on M15's database.

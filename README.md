@@ -22,9 +22,11 @@ clean checkout, and its records are in `runs/signoff.csv` and
 `runs/release_1_2/` (commit 269e519). It is not released: the own clock
 report measured 84.2 ps of skew at SS, above the 80 ps target and 1.1's
 77.2 ps, because two color macros' clock taps came out 52 ps ahead of the
-flip-flops instead of 40. A probe with those two tap buffers in RVT gave
-68.2 / 53.7 / 48.3 ps at SS / TT / FF, but that change needs a new release
-run (run record M14).
+flip-flops instead of 40. The ECO stage now trims such taps by their
+buffer's Vt on the extracted wires (ce15e05). Run M15, a clean `make
+signoff` of ce15e05, gave `SIGNOFF PASS` and 76.9 / 60.5 / 52.1 ps of skew
+at SS / TT / FF, but its own checks had not finished when this was landed
+(run record M14).
 
 Release 1.2.1 makes a tiler beat with a reserved bit set raise the error
 event, in metal only on 1.2's database, from the patches and scripts in
