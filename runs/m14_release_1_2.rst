@@ -187,5 +187,9 @@ What was not done
 
 Run M15 had not finished its own checks when the session's work was
 landed, and it stopped with the session. Release 1.2 is therefore not
-declared, and its release record is still M14's. The 1.2.1 stage was not
-run on M15's database.
+declared. M15 did write its release record before the own checks, and
+``runs/release_1_2/`` and the ``moraine_rast`` rows of ``runs/signoff.csv``
+now hold M15's, so that a rebuild of the current commit is checked against
+the trimmed base. Against M14's record the two tap buffers, three fill cells
+beside them and the SLVT and LVT layers differ. The 1.2.1 stage was not run
+on M15's database.

@@ -8,7 +8,7 @@ moraine_rast,exceptions,8
 moraine_rast,hold_slack_ns,0.001006
 moraine_rast,max_delays_ns,5.943
 moraine_rast,period_ns,0.943
-moraine_rast,power_mw,81.5617
+moraine_rast,power_mw,81.5597
 moraine_rast,setup_slack_ns,0.014822
 moraine_rast,synth_cells,50928
 moraine_rast,timed_endpoints,44631
