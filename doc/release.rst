@@ -45,7 +45,8 @@ the reserved pins' fix and held buffers on the 17 reserved tiler pins, at
 the 1.1 outline and with 1.1's RTL, pins, chain offsets and straps. Run M14,
 one ``make signoff`` at 8 threads from a clean checkout of be0d90e, gave
 ``SIGNOFF PASS`` (28 checks passed) and wrote the release record of the
-placed base (``runs/release_1_2/``, byte for byte the same as run M13's).
+placed base (``runs/release_1_2/``, byte for byte the same as run M13's,
+now replaced by run M15's).
 Its own clock report failed at SS with 84.2 ps of skew, so be0d90e is not
 released. The taps of two color macros came out 52 ps ahead of the
 flip-flops' mean instead of 40, and the ECO stage now trims such taps by

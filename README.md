@@ -18,8 +18,8 @@ inverter, buffer, AOI22, OAI22, mux (AO22) and scan flip-flop with ties,
 held buffers on the 17 reserved tiler pins and a group for their fix, at the
 1.1 outline (Moraine-RAST specification, Spare cells). Its candidate,
 commit be0d90e, gave `SIGNOFF PASS` in run M14, one `make signoff` from a
-clean checkout, and its records are in `runs/signoff.csv` and
-`runs/release_1_2/` (commit 269e519). It is not released: the own clock
+clean checkout. `runs/signoff.csv` and `runs/release_1_2/` now hold the
+records of run M15 (below), which adds the tap trim. It is not released: the own clock
 report measured 84.2 ps of skew at SS, above the 80 ps target and 1.1's
 77.2 ps, because two color macros' clock taps came out 52 ps ahead of the
 flip-flops instead of 40. The ECO stage now trims such taps by their
