@@ -16,17 +16,16 @@ macros, with one flag flip-flop per word so that a new tile needs no clear.
 Release 1.2 is release 1.1 with spare cells: 70 groups of NAND2, NOR2,
 inverter, buffer, AOI22, OAI22, mux (AO22) and scan flip-flop with ties,
 held buffers on the 17 reserved tiler pins and a group for their fix, at the
-1.1 outline (Moraine-RAST specification, Spare cells). Its candidate,
+1.1 outline (Moraine-RAST specification, Spare cells). Its first candidate,
 commit be0d90e, gave `SIGNOFF PASS` in run M14, one `make signoff` from a
-clean checkout. `runs/signoff.csv` and `runs/release_1_2/` now hold the
-records of run M15 (below), which adds the tap trim. It is not released: the own clock
-report measured 84.2 ps of skew at SS, above the 80 ps target and 1.1's
-77.2 ps, because two color macros' clock taps came out 52 ps ahead of the
-flip-flops instead of 40. The ECO stage now trims such taps by their
-buffer's Vt on the extracted wires (ce15e05). Run M15, a clean `make
-signoff` of ce15e05, gave `SIGNOFF PASS` and 76.9 / 60.5 / 52.1 ps of skew
-at SS / TT / FF, but its own checks had not finished when this was landed
-(run record M14).
+clean checkout, but the own clock report measured 84.2 ps of skew at SS,
+above the 80 ps target and 1.1's 77.2 ps, because two color macros' clock
+taps came out 52 ps ahead of the flip-flops instead of 40. The ECO stage now
+trims such taps by their buffer's Vt on the extracted wires (ce15e05). Run
+M15, a clean `make signoff` of ce15e05, gave `SIGNOFF PASS` and 76.9 /
+60.5 / 52.1 ps of skew at SS / TT / FF, but its own checks had not finished
+when this was landed, so 1.2 is not yet released. `runs/signoff.csv` and
+`runs/release_1_2/` hold M15's records (run record M14).
 
 Release 1.2.1 makes a tiler beat with a reserved bit set raise the error
 event, in metal only on 1.2's database, from the patches and scripts in
