@@ -47,14 +47,19 @@ own-checks-only:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# From a clean checkout: release 1.2 rebuilt to GDS and checked against its
-# record, release 1.2.1 made on it in metal, its hand-off views, the sign-off
-# command on every item of 1.2.1, and the own checks on 1.2.1. Release 1.2
-# is signed off from its own commit.
+# From a clean checkout: release 1.2 rebuilt to GDS, checked against its
+# record and signed off against its committed figures, release 1.2.1 made on
+# it in metal, its hand-off views, the sign-off command on every item of
+# 1.2.1, and the own checks on 1.2.1. The own checks of 1.2 run from its own
+# commit, on a base that check-base shows to be the same.
+FIX_RECORD ?= --record
+
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory $(FIX_STAMPS)/check_base.done || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory fix-eco fix-synth views || status=1; \
-	signoff run $(FIX_CONFIG) --record --out build/signoff/full_1_2_1 || status=1; \
+	signoff run $(FIX_CONFIG) $(FIX_RECORD) --out build/signoff/full_1_2_1 || status=1; \
 	$(MAKE) --no-print-directory fix-own-checks fix-timing || status=1; \
 	exit $$status
 
