@@ -436,8 +436,20 @@ so they are estimates.
      - :doc:`e121_metal_fix`
    * - M15
      - ce15e05 (1.2 candidate with the macro tap trim), clean checkout
-     - GDS, ECO with 2 taps trimmed, full sign-off (``SIGNOFF PASS``);
-       stopped with the session during the own checks
+     - GDS, ECO with 2 taps trimmed, full sign-off (``SIGNOFF PASS``),
+       release record, own checks all pass (skew 76.9 ps at SS): release 1.2
+     - +14.8 (func SS, extracted)
+     - 0
+     - +1.0 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 55,514 placed
+     - 16,975
+     - :doc:`m14_release_1_2`
+   * - R12
+     - ce15e05 (release 1.2), M15's database
+     - ``signoff run --release`` (``SIGNOFF PASS``, 29 passed, the record
+       among them)
      - +14.8 (func SS, extracted)
      - 0
      - +1.0 (func FF)

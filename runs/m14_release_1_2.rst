@@ -182,14 +182,37 @@ The sign-off command on M15's database gave ``SIGNOFF PASS`` with 28 checks
 passed and the same figures as M14 (setup +14.8 ps at SS, hold +1.0 ps at
 FF, 81.56 mW), so the trim cost no slack that sign-off sees.
 
-What was not done
------------------
+M15's own checks and the release bars
+-------------------------------------
 
-Run M15 had not finished its own checks when the session's work was
-landed, and it stopped with the session. Release 1.2 is therefore not
-declared. M15 did write its release record before the own checks, and
-``runs/release_1_2/`` and the ``moraine_rast`` rows of ``runs/signoff.csv``
-now hold M15's, so that a rebuild of the current commit is checked against
-the trimmed base. Against M14's record the two tap buffers, three fill cells
-beside them and the SLVT and LVT layers differ. The 1.2.1 stage was not run
-on M15's database.
+M15's own checks ran to their end at 10:44, after its release record, and
+every one passed with its fault demonstration, ``clock-report`` among them:
+
+.. code-block:: text
+
+   skew         76.9 ps over all sinks, macros included (limit 80)
+   clock_report SS: clean
+   skew         60.5 ps over all sinks, macros included (limit 80)
+   clock_report TT: clean
+   skew         52.1 ps over all sinks, macros included (limit 80)
+   clock_report FF: clean
+
+The latest sink at SS is still ``u_input/tile_x[3]`` at 284.3 ps, and the
+earliest is now a color macro's clock pin at 207.4 ps. M15 is therefore the
+run that releases 1.2 at ce15e05, and ``clock-skew`` is closed.
+
+Run R12 then ran ``signoff run signoff/moraine_rast.toml --release``, with an
+output folder of its own, on M15's database, from a checkout whose
+``runs/signoff.csv`` holds M15's rows (e657330):
+
+.. code-block:: text
+
+   SIGNOFF PASS moraine_rast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check is among the 29, so the committed record matches the
+release database.
+
+Release 1.2 kept M15's records, but ce15e05 itself does not hold them: its
+``runs/signoff.csv`` and ``runs/release_1_2/`` are M14's, which differ in
+the two tap buffers and the figures that follow from them. They were
+committed at e11e9d3, and every later commit holds them.
