@@ -98,9 +98,16 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
 
-# The final results come from the finishing stage
+# The final results come from the finishing stage. A patched copy of the
+# project checks a database built elsewhere (FINAL_PREBUILT=1), and only
+# looks for it, since make passes no -o to the checks' own sub-makes.
+ifeq ($(FINAL_PREBUILT),)
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v: $(STAMPS)/final.done
 	@test -f $@
+else
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v:
+	@test -f $@ || { echo "$@ was not built"; exit 1; }
+endif
 
 synth: $(STAMPS)/synth.done
 

@@ -122,12 +122,11 @@ fix-timing: $(FIX_STAMPS)/fix_eco.done
 
 # The own checks of 1.2.1 run in the patched copy, on the 1.2.1 database and
 # the hand-off views that the project's build folder holds. Every database
-# is named from here, or the copy would build its own flow, and the copy's
-# stamps go by their physical path, as make sees them there. The outline
-# check judges the frozen netlist of the base, and the mask comparison holds
-# every base layer of 1.2.1 to the base's.
+# is named from here, and FINAL_PREBUILT keeps the copy from building a flow
+# of its own for them. The outline check judges the frozen netlist of the
+# base, and the mask comparison holds every base layer of 1.2.1 to the base's.
 FIX_OWN_LOGS := build/signoff/own_$(FIX_VARIANT)
-FIX_OWN_VARS = RESULTS=$(FIX_RESULTS) OUTLINE_NETLIST_DB=$(RESULTS)/2_1_floorplan.odb VIEWS_DB=$(FIX_RESULTS)/6_final.odb \
+FIX_OWN_VARS = FINAL_PREBUILT=1 RESULTS=$(FIX_RESULTS) OUTLINE_NETLIST_DB=$(RESULTS)/2_1_floorplan.odb VIEWS_DB=$(FIX_RESULTS)/6_final.odb \
 	VIEWS=$(CURDIR)/build/views VIEWS_WORK=$(CURDIR)/build/views_work COLUMN_LEF=$(CURDIR)/build/views/moraine_rast.lef \
 	RELEASE_DB=$(RESULTS)/6_final.odb RELEASE_GDS=$(RESULTS)/6_final.gds RELEASE_RECORD=$(RELEASE_RECORD) \
 	OWN_LOGS=$(CURDIR)/$(FIX_OWN_LOGS) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
@@ -136,8 +135,7 @@ FIX_OWN_VARS = RESULTS=$(FIX_RESULTS) OUTLINE_NETLIST_DB=$(RESULTS)/2_1_floorpla
 
 fix-own-checks: $(FIX_STAMPS)/fix_eco.done $(FIX_STAMPS)/fix_source.done
 	@status=0; \
-	$(MAKE) --no-print-directory -C $(FIX_TREE) -o $(realpath $(FIX_TREE))/build/flow/stamps/final.done \
-		own-checks-only $(FIX_OWN_VARS) || status=1; \
+	$(MAKE) --no-print-directory -C $(FIX_TREE) own-checks-only $(FIX_OWN_VARS) || status=1; \
 	if $(MAKE) --no-print-directory mask-diff MASK_OLD=$(RESULTS)/6_final.gds MASK_NEW=$(FIX_RESULTS)/6_final.gds \
 		> $(FIX_OWN_LOGS)/mask-diff.log 2>&1; then echo "PASS  mask-diff (1.2 against 1.2.1)"; \
 	else echo "FAIL  mask-diff (see $(FIX_OWN_LOGS)/mask-diff.log)"; status=1; fi; \
