@@ -232,8 +232,9 @@ scripts and run records.
        register. The fix is mapped and timed on a 1.2 candidate before 1.2
        is frozen.
      - run D12 (the fix mapped and timed on the candidate: +94.8 ps setup at
-       SS, +48.6 ps hold at FF) and run E121 (+87.8 ps and +49.8 ps
-       extracted, electrical check passed with the 1.2.1 configuration)
+       SS, +48.6 ps hold at FF) and run M17 on release 1.2 (+87.8 ps and
+       +49.8 ps extracted, electrical check with port buffers passed with the
+       1.2.1 configuration)
    * - 21
      - high
      - The bench draws every unused bit at random, the reserved ones too. On
@@ -246,8 +247,9 @@ scripts and run records.
        interface description and the model's error rule change together with
        the bench.
      - the bench patch ``eco/1.2.1/bench.patch`` (12 runs pass on the 1.2.1
-       RTL, the errors run fails on 1.2's), mutants in the input unit (run
-       E121: 11 of 11 items) and gate-level runs on the 1.2.1 netlists
+       RTL, the errors run fails on 1.2's), mutants in the input unit and the
+       top level and gate-level runs on the 1.2.1 netlists (run M17; mutant
+       10 survives and is listed)
    * - 22
      - high
      - A spare scan flip-flop with its clock tied is an unclocked register
@@ -258,9 +260,11 @@ scripts and run records.
        free tree, with scan enable on ``scan_en`` and only D tied. They are
        chained and balanced like every other flip-flop, and insertion and
        skew are compared with 1.1 at every corner.
-     - ``scan-sim`` on the 1.2 final netlist (run M14), the CI placement
-       check (no unclocked register), and ``clock-report`` per corner against
-       1.1 (run M14: SS skew 84.2 ps fails, listed as ``clock-skew``)
+     - ``scan-sim`` on the 1.2 final netlist (runs M14 and M15), the CI
+       placement check (no unclocked register), and ``clock-report`` per
+       corner against 1.1 (run M14: SS skew 84.2 ps failed; run M15, with two
+       macro taps trimmed by Vt: 76.9 / 60.5 / 52.1 ps against 1.1's 77.2 /
+       59.6 / 50.8 ps)
    * - 23
      - medium
      - Including the base configuration in the 1.2.1 one would bring along
@@ -271,9 +275,9 @@ scripts and run records.
        synthesized from it, and a frozen table that holds base layers, pins,
        pin order, outline and clock tree to the 1.2 database. It has no entry
        for the reserved bits.
-     - sign-off of 1.2.1 with ``signoff/moraine_rast_1_2_1.toml`` (run E121,
-       ``SIGNOFF PASS``), whose fault leaving ``tiler_data[247]`` open fails
-       ``structure``
+     - sign-off of 1.2.1 with ``signoff/moraine_rast_1_2_1.toml`` (runs E121
+       and M17, ``SIGNOFF PASS``), whose fault leaving ``tiler_data[247]``
+       open fails ``structure``
    * - 24
      - medium
      - The flow's timing ECO stage adds and resizes cells and fills again,
@@ -285,6 +289,7 @@ scripts and run records.
        or resized cell. Release 1.2 records its placed instances and a
        digest of its GDS base layers, and the rebuilt base is compared with
        them before the change is applied.
-     - run E121: no cell added, removed, moved or resized, ``check_base:
-       clean`` before the change, ``check-base-fault`` on a moved cell, and
-       ``mask-diff`` listing only metal and via layers
+     - run M17: ``check_base: clean`` on the rebuilt base before the
+       change, no cell added, removed, moved or resized, and ``mask-diff``
+       listing only metal and via layers; ``check-base-fault`` on a moved
+       cell (runs M15 and M17)

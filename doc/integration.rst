@@ -9,8 +9,8 @@ the supply straps of each instance join those of its neighbours. This page
 gives what the GPU's top level needs to place, feed, clock, constrain and
 test the column. The ports and their behaviour are in the Moraine-RAST
 interface description, and the plan behind the numbers is in the
-Moraine-RAST specification. The figures here come from run M11, one
-``make signoff`` on a clean checkout of release 1.1.
+Moraine-RAST specification. The figures here are release 1.2.1's, from
+run M17, one ``make signoff`` on a clean checkout.
 
 Outline and pins
 ----------------
@@ -90,8 +90,8 @@ with its north die edge on the south die edge of instance ``n``. Bit ``i`` of
 of the lower one. Both pins are 0.024 um wide on M5 and their shapes reach
 the die edge, so the seam needs no routing and no via. The pin centres, from
 the die's west edge, are the same on both edges, as ``check-chain-pins``
-measured them on the final database of run M11. They moved west with the
-west column in release 1.1, and the spacing is now 0.864 um:
+measured them on the final databases of runs M11 and M17. They moved west
+with the west column in release 1.1, and the spacing is now 0.864 um:
 
 .. list-table:: Chain pin centres from the die's west edge (um), north and south alike
    :header-rows: 1
@@ -202,7 +202,7 @@ The static drop was judged at TT with the workload's activity. Each SRAM
 macro counts 8.3 mW, the 5.9 mW that its typical view gives at that activity
 plus the 2.5 mW that the specification assumes, so the figure is an estimate.
 The
-block's own drop, fed at its M9 pins, is 1.78% of the supply, under its 2%
+block's own drop, fed at its M9 pins, is 1.95% of the supply, under its 2%
 limit. The GPU's grid adds its own drop from the bumps to these pins, and the
 two add, so the top level must budget its share on top of the block's.
 
@@ -212,7 +212,7 @@ Clock
 ``clk`` enters at mid-height on the west edge. The tree inside the block is
 BUFx12 in SLVT, and the SRAM macros hang on taps about 40 ps ahead of the
 flip-flops, inside the skew target. The insertion delay below was measured
-by ``clock-report`` on the final database of run M11, over all 6,687 clock
+by ``clock-report`` on the final database of run M17, over all 6,757 clock
 sinks with the macros included, with parasitics extracted by OpenRCX from the
 routed wires and each corner's cell libraries.
 The SS and FF figures of the macro clock pins rest on the macro's typical
@@ -226,17 +226,17 @@ view and are estimates.
      - Latest sink
      - Skew over all sinks
    * - SS
-     - 258.3 ps
-     - 288.5 ps
-     - 77.2 ps
+     - 251.9 ps
+     - 284.3 ps
+     - 76.9 ps
    * - TT
-     - 196.6 ps
-     - 219.1 ps
-     - 59.6 ps
+     - 191.6 ps
+     - 215.2 ps
+     - 60.6 ps
    * - FF
-     - 163.0 ps
-     - 181.9 ps
-     - 50.8 ps
+     - 158.8 ps
+     - 178.2 ps
+     - 52.2 ps
 
 The port budgets count from the mean arrival at the flip-flops. The
 neighbours in the column, and any register at the top level that talks to
@@ -371,9 +371,11 @@ reset rules are those of release 1.1. What changes for the top level:
 - The hand-off views (``make views``) are written from the 1.2.1 database.
   Its timing models must be read again, since the tiler inputs' arcs changed
   with the fix, although the clock tree is 1.2's.
-- The figures elsewhere on this page are release 1.1's (run M11). The 1.2
-  candidate measured 84.2 ps of skew at SS (run M14), and its clock figures
-  are not given here until a 1.2 release closes it.
+- The clock tree gained the 70 spare flip-flops as sinks. Two macro taps
+  were trimmed by Vt, so skew at SS is 76.9 ps (77.2 ps in 1.1). The
+  latest sink comes about 4 ps earlier and the mean arrival 4 to 6 ps
+  earlier at every corner. Static IR drop rose from 1.78% to 1.95% (estimate).
+  Hold at FF inside the block closes with 1.0 ps of margin.
 
 Changes since release 1.0
 -------------------------

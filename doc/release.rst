@@ -1,61 +1,85 @@
 Moraine-RAST release notes
 ==========================
 
-Release 1.2.1 (candidate)
--------------------------
+Release 1.2.1
+-------------
 
-Release 1.2.1 makes a tiler beat accepted with a reserved bit set
-(``tiler_data[255:239]``) raise the error event, and changes nothing else.
-It is made in metal only on release 1.2's final database, from the RTL and
-bench patches and the stage scripts in ``eco/1.2.1/``, and signed off with
-``signoff/moraine_rast_1_2_1.toml``. Run E121 applied it to the database of
-the 1.2 candidate (run M13, the same as M14):
+Release 1.2.1 of ``moraine_rast`` makes a tiler beat accepted with a
+reserved bit set (``tiler_data[255:239]``) raise the error event, and
+changes nothing else. It is made in metal only on release 1.2's final
+database, from the RTL and bench patches and the stage scripts in
+``eco/1.2.1/``, and signed off with ``signoff/moraine_rast_1_2_1.toml``. Run
+M17 built both releases with one ``make signoff`` at 8 threads from a clean
+checkout of b9ee594 with an empty ``build/`` and the lock beside it.
+Release 1.2.1 is b9ee594, and M17's record was committed after it.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Result in E121
-   * - Base check
-     - the rebuilt base equals ``runs/release_1_2/`` (``check_base: clean``)
+     - Result in M17
+   * - Base
+     - 1.2 rebuilt to GDS equal to ``runs/release_1_2/``
+       (``check_base: clean``), and ``SIGNOFF PASS`` with
+       ``signoff/moraine_rast.toml`` against the committed 1.2 figures
    * - Stage
-     - 21 spares taken, 216 nets routed (the 45 changed ones and 171 signal
+     - 21 spares taken, 216 nets routed (45 changed ones and 171 signal
        wires over the fix's cells), 0 router violations, no cell added,
-       removed, moved or resized
+       removed, moved or resized (125,827 with fill)
    * - Sign-off command
      - ``SIGNOFF PASS``, 30 checks passed, frozen among them (base layers,
-       pins, pin order, outline and clock tree held), and the fault with
-       one reserved pin left open failing ``structure``
+       pins, pin order, outline and clock tree held, 209 nets rerouted), and
+       the fault with one reserved pin left open failing ``structure``
+   * - Own checks
+     - all pass on 1.2.1 and all fail on their damaged inputs, in a patched
+       copy of the project
    * - Masks
      - M1 to M7 and V1 to V6 differ from 1.2's GDS, no base layer does
    * - New paths
      - setup +87.8 ps at SS from the reserved pins against the 470 ps
        budget, hold +49.8 ps at FF, extracted
+   * - Hand-off views
+     - written from the 1.2.1 database by ``make views``
+   * - Release bars
+     - ``signoff run --release`` on M17's database passed (run R121, 31
+       checks, the record among them)
 
-Not run for 1.2.1: a ``make signoff`` from a clean checkout, which must wait
-for a released 1.2 base. The first attempt of the stage shorted one held
-wire at a pin that the fix used, and that case is now routed again with the
-fix (run record E121).
+What differs from 1.2 in what was run and not run:
 
-Release 1.2 (candidate)
------------------------
+- The mutants of 1.2.1 are drawn in the input unit and the top level only,
+  where the change is. Mutant 10 (the stencil read mask's reset value)
+  survives and is listed in ``signoff/pending``, since no port can show it.
+- The patched bench keeps its twelve runs. The errors run sets the reserved
+  bits alone, with each other tiler error, on a plane beat, in the skid
+  buffer and during reset, and fails on 1.2's RTL.
+- The sign-off netlist is synthesized from the 1.2.1 RTL (51,484 cells).
+  The layout keeps 1.2's cells, and the equivalence and LVS checks compare
+  the two.
+- 171 signal wires beside the fix's cells were routed again with the
+  changed nets (run E121). Every clock wire and every other signal wire is
+  1.2's.
 
-Release 1.2 is release 1.1 with 700 spare cells in 70 groups, 30 more for
-the reserved pins' fix and held buffers on the 17 reserved tiler pins, at
-the 1.1 outline and with 1.1's RTL, pins, chain offsets and straps. Run M14,
-one ``make signoff`` at 8 threads from a clean checkout of be0d90e, gave
-``SIGNOFF PASS`` (28 checks passed) and wrote the release record of the
-placed base (``runs/release_1_2/``, byte for byte the same as run M13's,
-now replaced by run M15's).
-Its own clock report failed at SS with 84.2 ps of skew, so be0d90e is not
-released. The taps of two color macros came out 52 ps ahead of the
-flip-flops' mean instead of 40, and the ECO stage now trims such taps by
-their buffer's Vt on the extracted wires (ce15e05). Run M15, a clean
-``make signoff`` of ce15e05, gave ``SIGNOFF PASS`` and 76.9 / 60.5 / 52.1 ps
-of skew at SS / TT / FF (by hand on its database), but its own checks had
-not finished when this was landed, so release 1.2 is not yet declared. Every other own check
-passed, once the Vt check's fault script no longer stopped on a held spare.
+Release 1.2
+-----------
 
+Release 1.2 of ``moraine_rast`` is commit ce15e05. It is release 1.1 with
+700 spare cells in 70 groups, 30 more for the reserved pins' fix and held
+buffers on the 17 reserved tiler pins, at the 1.1 outline and with 1.1's
+RTL, pins, chain offsets and straps. Run M15 built it with one ``make
+signoff`` at 8 threads from a clean checkout of ce15e05, gave ``SIGNOFF
+PASS`` (28 checks passed), wrote the release record and passed every own
+check, ``clock-report`` included (76.9 / 60.5 / 52.1 ps of skew at SS / TT /
+FF). Run R12 passed the release bars on its database. Run M17 rebuilt the
+same base from a later commit and signed it off again.
+
+The first candidate, be0d90e (run M14), failed the own clock report at SS
+with 84.2 ps of skew: the taps of two color macros came out 52 ps ahead of
+the flip-flops' mean instead of 40. The ECO stage now trims such a tap by
+its buffer's Vt on the extracted wires, which needs no wire change. The
+record files in ce15e05 are M14's, and M15's were committed at e11e9d3.
+
+Release 1.1
+-----------
 
 Release 1.1 of ``moraine_rast`` is commit 62c07c8, with the RTL frozen at
 commit 155e26d and built at two blend lanes. It has release 1.0's function,
@@ -108,6 +132,54 @@ What differs from 1.0 in what was run and not run:
 - Power is 81.1 mW, of which 66.8 mW is the macros' estimate.
 - The ECO stage had nothing to repair, so its repair path did not run in
   M11.
+
+Release 1.0 against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.0 (run M10)
+     - 1.1 (run M11)
+   * - Synthesized cells
+     - 63,186
+     - 50,928
+   * - Raster cells, synthesized
+     - 29,659
+     - 17,401
+   * - Placed logic cells
+     - 58,954
+     - 47,591
+   * - Hold buffers
+     - 3,821
+     - 1,903
+   * - Core fill, frozen netlist with scan twins and macros
+     - 56.3%
+     - 55.9%
+   * - Die
+     - 115.938 x 173.88 um, 20,159.3 um2
+     - 106.38 x 159.57 um, 16,975.1 um2
+   * - Power (workload, TT, estimate)
+     - 83.4 mW
+     - 81.1 mW
+   * - Static IR drop (estimate)
+     - 1.90%
+     - 1.78%
+   * - Setup WNS at SS
+     - +17.8 ps
+     - +11.0 ps
+   * - Hold WNS at FF / TT / SS
+     - +2.3 / +9.3 / +19.7 ps
+     - +2.6 / +11.3 / +24.7 ps
+   * - Insertion, SS / TT / FF
+     - 287.8 / 219.2 / 183.3 ps
+     - 288.5 / 219.1 / 181.9 ps
+   * - Skew, SS / TT / FF
+     - 67.5 / 53.2 / 46.7 ps
+     - 77.2 / 59.6 / 50.8 ps
+   * - SLVT share
+     - 22.3%
+     - 27.6%
 
 Everything else in the notes on release 1.0 below holds for 1.1 as well.
 

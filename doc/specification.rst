@@ -483,6 +483,14 @@ nearest the target. The early macro clock covers the macros' 50 ps input hold
 at every corner, in place of about four hold buffers on each of the 1,152
 macro inputs, and the offset counts inside the 80 ps skew.
 
+The taps are chosen on estimated wires, and after routing a tap can land
+earlier than its target. In release 1.2 two color macros came out 52 ps
+ahead of the flip-flops' mean, which took the skew at SS to 84.2 ps (run
+M14). The ECO stage therefore times the taps on the extracted wires at SS,
+and a tap more than 5 ps ahead of its target gets the buffer Vt of the same
+footprint that lands nearest it. A Vt swap needs no new wire. In run M15
+both taps went from SLVT to LVT and the skew fell to 76.9 ps.
+
 Hold is repaired after the tree with 2 ps of margin and again on the global
 routes with 7 ps, which covers what 99% of the endpoints lost from the global
 route's estimate to the extracted wires (run V8). Input ports are repaired

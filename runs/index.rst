@@ -458,3 +458,53 @@ so they are estimates.
      - 55,514 placed
      - 16,975
      - :doc:`m14_release_1_2`
+   * - E15
+     - f409c8b, then b9ee594 (release 1.2.1 on M15's build)
+     - metal-only stage, views, full sign-off of 1.2.1 (``SIGNOFF PASS``,
+       30 passed), own checks: the views checks failed in the patched copy
+       (FLW-0942), and all passed with b9ee594
+     - +14.9 (func SS, extracted); fix paths +87.8
+     - 0
+     - +1.0 (func FF); fix paths +49.8
+     - 0
+     - 0 (router and deck)
+     - 125,827 cells, none added, moved or resized
+     - 16,975
+     - :doc:`m17_release_1_2_1`
+   * - M16
+     - e657330, clean checkout
+     - stopped in detailed routing, since E15 showed that its own checks
+       would fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16,975
+     - :doc:`m17_release_1_2_1`
+   * - M17
+     - b9ee594, clean checkout
+     - GDS of 1.2 equal to its record, sign-off of 1.2 against its record
+       (``SIGNOFF PASS``, 29), metal-only stage, sign-off of 1.2.1
+       (``SIGNOFF PASS``, 30), own checks all pass: release 1.2.1
+     - +14.9 (func SS, extracted); fix paths +87.8
+     - 0
+     - +1.0 (func FF); fix paths +49.8
+     - 0
+     - 0 (router and deck)
+     - 125,827 cells, none added, moved or resized
+     - 16,975
+     - :doc:`m17_release_1_2_1`
+   * - R121
+     - b9ee594 (release 1.2.1), M17's database
+     - ``signoff run --release`` with the 1.2.1 configuration
+       (``SIGNOFF PASS``, 31 passed, the record among them)
+     - +14.9 (func SS, extracted)
+     - 0
+     - +1.0 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 125,827 cells
+     - 16,975
+     - :doc:`m17_release_1_2_1`

@@ -1,5 +1,5 @@
-M13 and M14: the release 1.2 candidate
-=====================================
+M13 to M15 and R12: release 1.2
+===============================
 
 Run M13 was one ``make signoff`` at 8 threads from a clean checkout of
 cb671e8 with an empty ``build/`` and the lock beside it. It routed, and then
@@ -127,6 +127,10 @@ Against release 1.1
    * - Power (workload, TT, estimate)
      - 81.1 mW
      - 81.6 mW
+   * - Static IR drop, worst rail (estimate)
+     - 1.78% on VSS at color macro 1
+     - 1.95% on VSS at ``delaybuf_12_clk``, a clock delay buffer just east
+       of the depth macro wall (40.55, 55.62 um)
 
 The 70 spare flip-flops lengthen the chains to 421 and 422 and add 36 shifts
 between clock groups, which is most of the 148 extra hold buffers.

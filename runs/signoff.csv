@@ -22,7 +22,7 @@ moraine_rast-1.2.1,exceptions,8
 moraine_rast-1.2.1,hold_slack_ns,0.001005
 moraine_rast-1.2.1,max_delays_ns,5.943
 moraine_rast-1.2.1,period_ns,0.943
-moraine_rast-1.2.1,power_mw,81.5619
+moraine_rast-1.2.1,power_mw,81.5599
 moraine_rast-1.2.1,setup_slack_ns,0.01485
 moraine_rast-1.2.1,synth_cells,51484
 moraine_rast-1.2.1,timed_endpoints,44631

@@ -9,111 +9,96 @@ into the tile and resolves the tile to L2. The clock is 1.06 GHz (943 ps) at
 SS, 0.63 V, 100 C. The sample buffer lives in eight 128 x 64 register-file
 macros, with one flag flip-flop per word so that a new tile needs no clear.
 
-<img src="runs/layout_e121.png" width="220" alt="Final layout of the release 1.2.1 candidate (run E121) without the supply grid: the west column, the depth macro wall, the center slices, the color macro wall and the pin sides">
+<img src="runs/layout_m17.png" width="220" alt="Final layout of release 1.2.1 (run M17) without the supply grid: the west column, the depth macro wall, the center slices, the color macro wall and the pin sides">
 
-## Releases 1.2 and 1.2.1, in progress
+## Releases
 
-Release 1.2 is release 1.1 with spare cells: 70 groups of NAND2, NOR2,
-inverter, buffer, AOI22, OAI22, mux (AO22) and scan flip-flop with ties,
-held buffers on the 17 reserved tiler pins and a group for their fix, at the
-1.1 outline (Moraine-RAST specification, Spare cells). Its first candidate,
-commit be0d90e, gave `SIGNOFF PASS` in run M14, one `make signoff` from a
-clean checkout, but the own clock report measured 84.2 ps of skew at SS,
-above the 80 ps target and 1.1's 77.2 ps, because two color macros' clock
-taps came out 52 ps ahead of the flip-flops instead of 40. The ECO stage now
-trims such taps by their buffer's Vt on the extracted wires (ce15e05). Run
-M15, a clean `make signoff` of ce15e05, gave `SIGNOFF PASS` and 76.9 /
-60.5 / 52.1 ps of skew at SS / TT / FF, but its own checks had not finished
-when this was landed, so 1.2 is not yet released. `runs/signoff.csv` and
-`runs/release_1_2/` hold M15's records (run record M14).
+| Release | Commit | Signed off by | What it is |
+|---|---|---|---|
+| 1.2.1 | b9ee594, records from the next commit | run M17 | 1.2 with one functional change made in metal only |
+| 1.2 | ce15e05, records from e11e9d3 | run M15, again in M17 | 1.1 with spare cells |
+| 1.1 | 62c07c8, record from 05628c1 | run M11 | 1.0 in a die 15.8% smaller |
+| 1.0 | c2b9e73 | run M10 | the first release |
 
-Release 1.2.1 makes a tiler beat with a reserved bit set raise the error
-event, in metal only on 1.2's database, from the patches and scripts in
-`eco/1.2.1/`. `make signoff` now rebuilds 1.2, checks the rebuild against
-`runs/release_1_2/`, applies 1.2.1 and signs it off with
-`signoff/moraine_rast_1_2_1.toml`. On the database of the 1.2 candidate
-(run E121) the stage changed no cell (125,827 cells, none added, moved or
-resized), only metal and via layers differ from 1.2's GDS, and the sign-off
-command gave `SIGNOFF PASS` with 30 checks passed. It is a candidate too,
-since its base is, and no `make signoff` of it from a clean checkout has
-run yet.
+Release 1.2.1 is the current one. A tiler beat accepted with any reserved
+bit set (`tiler_data[255:239]`) now raises the error event, and the change
+is made in metal and vias only on release 1.2's final database, with 21 of
+its spare cells (`eco/1.2.1/`, Moraine-RAST specification, Metal-only
+changes). Run M17, one `make signoff` at 8 threads from a clean checkout of
+b9ee594 with an empty `build/` and the lock beside it, rebuilt 1.2, found it
+equal to 1.2's record (`check_base: clean`), signed 1.2 off again against
+its committed figures, made 1.2.1, and gave `SIGNOFF PASS` with
+`signoff/moraine_rast_1_2_1.toml` (30 checks passed). Every own check passed
+on 1.2.1 in a patched copy of the project, and run R121 passed the release
+bars on M17's database. No cell was added, removed,
+moved or resized (125,827 with fill), the sign-off command found no change
+to base layers, pins, pin order, outline or clock tree, and of the GDS
+layers only M1 to M7 and V1 to V6 differ from 1.2's. Release 1.2.1 is
+b9ee594. M17's record (the `moraine_rast-1.2.1` rows of `runs/signoff.csv`)
+and these documents came in the commits after it, which change only
+records, documents and `signoff/pending`.
 
-Release 1.1 below is the signed-off release.
+Release 1.2 is commit ce15e05. It is release 1.1 with 70 groups of spare
+cells (NAND2, NOR2, inverter, buffer, AOI22, OAI22, AO22 as a mux, scan
+flip-flop and ties), a 30-cell group for the reserved pins' fix and held
+buffers on the 17 reserved tiler pins, at 1.1's RTL, outline, pins and
+targets (Moraine-RAST specification, Spare cells). Run M15, one `make
+signoff` of ce15e05 from a clean checkout, gave `SIGNOFF PASS` (28 passed)
+and every own check passed, and run R12 passed the release bars on its
+database. ce15e05 holds run M14's record of the base, which differs from
+M15's in two clock tap buffers, so M15's record was committed at e11e9d3.
 
-## Release 1.1
-
-Release 1.1 is commit 62c07c8. It has the same function and targets as
-release 1.0 in a die 15.8% smaller. The raster was redesigned for area, and
-the outline was sized again so that the core, not the die, is 56% full. Run
-M11, one `make signoff` at 8 threads from a clean checkout of that commit,
-with an empty `build/` and the lock beside the checkout, gave `SIGNOFF PASS`,
-and every own check passed on its final database. Later commits change only
-documents, run records, `signoff/pending` (own rows for two surviving
-mutants), a reporting script that the build does not run, and the ECO
-stage's windowed routing (run E11), which passed M11's database through
-unchanged. What the run
-covered and what it did not is set out in the release notes (Moraine-RAST
-release notes, in `doc/`).
-
-The 1.1 commit lacked its sign-off record. Run M11's `--record` rewrote
-`runs/signoff.csv` in its own checkout only, so the committed file still held
-release 1.0's figures and a plain `signoff run` on a 1.1 database failed the
-record check. Run R11 wrote the 1.1 record again on run M12's database, and
-it was committed after c7a29e1. To check a rebuild of 1.1, take
-`runs/signoff.csv` from that commit.
+Each release still rebuilds from its commit. Check out the commit into a
+folder beside the lock, make `build/` an empty folder and run `make
+signoff`. For 1.2, take `runs/signoff.csv` and `runs/release_1_2/` from
+e11e9d3 first, and for 1.1 take `runs/signoff.csv` from 05628c1 (the 1.1
+commit also lacked its record, because M11's `--record` rewrote the file
+only in its own checkout). From b9ee594 on, `make signoff` checks every
+rebuild of 1.2 against the committed record before 1.2.1 is made.
 
 ## Targets and results
 
-Every figure below comes from run M11 on commit 62c07c8.
+Every figure below is release 1.2.1's, from run M17.
 
-| Target | Required | Measured (M11) |
+| Target | Required | Measured (M17) |
 |---|---|---|
-| Clock | 943 ps at SS with OCV | setup WNS +11.0 ps, TNS 0, extracted |
-| Hold | no violation at FF, TT and SS | +2.6 ps at FF, +11.3 ps at TT, +24.7 ps at SS, in every mode |
+| Clock | 943 ps at SS with OCV | setup WNS +14.9 ps, TNS 0, extracted |
+| Hold | no violation at FF, TT and SS | +1.0 ps at FF, +12.0 ps at TT, +24.7 ps at SS, in every mode |
 | Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) |
-| Cells | about 50,000, at most 100,000 | 50,928 synthesized, 54,557 placed, 47,591 logic cells, at 2 blend lanes |
-| Insertion delay, skew | 350 ps, 80 ps at every corner | 288.5 ps and 77.2 ps at SS, 219.1 ps and 59.6 ps at TT, 181.9 ps and 50.8 ps at FF, macros included (own report) |
-| Port budgets | 470 ps west, 330 ps east and chain | met in every mode, port skew 34.5 ps |
+| Cells | about 50,000, at most 100,000 | 51,484 synthesized from the 1.2.1 RTL, 55,514 placed (1.2's, spares included), at 2 blend lanes |
+| Insertion delay, skew | 350 ps, 80 ps at every corner | 284.3 ps and 76.9 ps at SS, 215.2 ps and 60.6 ps at TT, 178.2 ps and 52.2 ps at FF, macros included (own report) |
+| Port budgets | 470 ps west, 330 ps east and chain | met in every mode, port skew 31.7 ps |
 | Outline | die height 1.5 x width, from 56% | die 106.38 x 159.57 um (1.5000), 16,975.1 um2, core 55.9% full with the frozen netlist |
-| Static IR drop | 2% per rail | 1.78% (estimate), fed at the M9 pins |
-| Vt mix | SLVT 32% of cells or less | 27.6% |
+| Static IR drop | 2% per rail | 1.95% on VSS, 1.45% on VDD (estimate), fed at the M9 pins |
+| Vt mix | SLVT 32% of cells or less | 27.25% |
 | Layers | signals M1 to M7 | M1 to M7, supply on M8 and M9 |
-| DRC, LVS | clean, no class of error beyond a stock block's | 0 violations (the deck ran on part of the die, as the command checks on a die of this size; 21,367 markers in the rules that stock blocks also break are not judged), LVS clean (metal traced to the cells' pins, since ASAP7 has no LVS deck) |
+| DRC, LVS | clean, no class of error beyond a stock block's | 0 violations (the deck ran on part of the die, as the command checks on a die of this size; 21,754 markers in the rules that stock blocks also break are not judged), LVS clean (metal traced to the cells' pins, since ASAP7 has no LVS deck) |
 | Column of eight | chain connects by abutment | seven seams joined on M5 with no routing, M9 straps lined up (own check), eight-instance simulation passes |
-| Port models within 10 ps | every port path | 1,393 paths a corner, worst 0.5 ps at SS, 0.3 ps at TT, 0.2 ps at FF |
-| Power (workload, TT) | | 81.1 mW (estimate), 66.8 mW of it the macros' |
+| Port models within 10 ps | every port path | 1,427 paths a corner, worst 0.4 ps at SS, 0.3 ps at TT, 0.2 ps at FF |
+| Power (workload, TT) | | 81.6 mW (estimate), 66.8 mW of it the macros' |
 
 Figures on macro paths, power and IR drop rest on the SRAM macro's
 typical-only view and are estimates.
 
-## Release 1.0 against release 1.1
+## Releases 1.1, 1.2 and 1.2.1 compared
 
-| Item | 1.0 (run M10) | 1.1 (run M11) |
-|---|---|---|
-| Synthesized cells | 63,186 | 50,928 |
-| Raster cells, synthesized | 29,659 | 17,401 |
-| Placed logic cells | 58,954 | 47,591 |
-| Hold buffers | 3,821 | 1,903 |
-| Core fill, frozen netlist with scan twins and macros | 56.3% | 55.9% |
-| Die | 115.938 x 173.88 um, 20,159.3 um2 | 106.38 x 159.57 um, 16,975.1 um2 |
-| Power (workload, TT, estimate) | 83.4 mW | 81.1 mW |
-| Static IR drop (estimate) | 1.90% | 1.78% |
-| Setup WNS at SS | +17.8 ps | +11.0 ps |
-| Hold WNS at FF / TT / SS | +2.3 / +9.3 / +19.7 ps | +2.6 / +11.3 / +24.7 ps |
-| Insertion, SS / TT / FF | 287.8 / 219.2 / 183.3 ps | 288.5 / 219.1 / 181.9 ps |
-| Skew, SS / TT / FF | 67.5 / 53.2 / 46.7 ps | 77.2 / 59.6 / 50.8 ps |
-| SLVT share | 22.3% | 27.6% |
-
-Release 1.0 still rebuilds from its own commit: check out c2b9e73 (or
-1791fd5, which adds only documents) into a folder beside the lock, make
-`build/` an empty folder, and run `make signoff`. A rebuild of 1791fd5 on
-this machine through detailed routing, for the area table and the ECO
-study, gave the same 63,186 synthesized cells as run M10.
-
-The ports, the pin-order file and the chain pin offsets' rule are unchanged
-for the integrator. The outline, the pin positions along each edge, the
-column pitch and the M9 strap positions changed, and are in the integration
-notes.
+| Item | 1.1 (M11) | 1.2 (M15) | 1.2.1 (M17) |
+|---|---|---|---|
+| Synthesized cells | 50,928 | 50,928 | 51,484 (the sign-off netlist of the new RTL) |
+| Placed cells | 54,557 | 55,514 | 55,514, 21 spares in use |
+| Spare cells | none | 700 in 70 groups, 30 for the fix, 17 reserved pin buffers | 21 in the fix, 709 unused |
+| Placed fill of the core (own outline check) | 58.4% | 59.1% | 59.1% |
+| Setup WNS at SS | +11.0 ps | +14.8 ps | +14.9 ps |
+| Hold WNS at FF / TT / SS | +2.6 / +11.3 / +24.7 ps | +1.0 / +12.0 / +24.7 ps | +1.0 / +12.0 / +24.7 ps |
+| Insertion, SS / TT / FF | 288.5 / 219.1 / 181.9 ps | 284.3 / 215.2 / 178.2 ps | 284.3 / 215.2 / 178.2 ps |
+| Skew, SS / TT / FF | 77.2 / 59.6 / 50.8 ps | 76.9 / 60.5 / 52.1 ps | 76.9 / 60.6 / 52.2 ps |
+| Port skew at SS | 34.5 ps | 31.7 ps | 31.7 ps |
+| Hold buffers at global routing | 1,903 | 2,051 | 2,051 |
+| SLVT share | 27.6% | 27.25% | 27.25% |
+| Power (workload, TT, estimate) | 81.1 mW | 81.6 mW | 81.6 mW |
+| Static IR drop (estimate) | 1.78% | 1.95% | 1.95% |
+| Reserved-bit error paths, SS setup / FF hold | none | none | +87.8 / +49.8 ps |
+| GDS layers changed | | every layer against 1.1 | M1 to M7, V1 to V6 against 1.2 |
 
 ## RTL freeze
 
@@ -123,36 +108,38 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## What is closed and what is open
 
 Closed: every check of `signoff run` and every own check with its fault
-demonstration, in run M11. The ECO stage found nothing to repair on the
-extracted database (setup +11.0 ps at SS, hold +2.6 ps at FF) and passed it
-through. Hold buffers: 1,903, by class 265 functional, 146 shift within a
-clock group, 197 shift between clock groups and 1,295 at ports (run H11).
+demonstration, for 1.2 in run M15 and for 1.2.1 in run M17. On the 1.2
+base the ECO stage trimmed two macro clock taps by Vt and put 5 hold cells
+in front of depth macro inputs, routed in windows with 0 violations. Hold
+buffers at global routing: 2,051, by class 259 functional, 190 shift within
+a clock group, 265 shift between clock groups and 1,337 at ports (run M14).
+The raster's planned size is now its measured 17,401 cells (Moraine-RAST
+specification, Size).
 
 Open:
 
-- The raster has 17,401 cells. The specification first planned 12,000,
-  an estimate made before its arithmetic was known. Three redesigns (runs
-  A1 to A3) came no lower, so the specification now plans the measured
-  size, with that reason (Moraine-RAST specification, Size).
-- Skew at SS is 77.2 ps against 80 ps, and setup at SS has 11.0 ps of
-  margin, both less than in 1.0. Hold at FF closes with 2.6 ps of margin.
-  The top level should time the block's FF hold flat with its own clock
-  arrivals.
-- Mutants 96 and 103 survive, and are listed in `signoff/pending` with
-  their causes. Mutant 103 cannot change any port, and mutant 96 only acts
-  at 8 lanes, while mutants are drawn at 2.
+- Hold at FF closes with 1.0 ps of margin (2.6 ps in 1.1), at a depth
+  macro's write data input. Skew at SS is 76.9 ps against 80 ps, and setup
+  at SS has 14.9 ps of margin. The top level should time the block's FF
+  hold flat with its own clock arrivals (Moraine-RAST integration notes).
+- Static IR drop is 1.95% of the 2% limit on VSS (1.78% in 1.1). The
+  worst point moved from a color macro to a clock delay buffer of the tree
+  just east of the depth macro wall (``delaybuf_12_clk``). Its cause was not
+  looked into, and the top level's own drop comes on top (Moraine-RAST
+  integration notes).
+- Mutants 96 and 103 of the 1.2 configuration and mutant 10 of the 1.2.1
+  configuration survive, and are listed in `signoff/pending` with their
+  causes. Mutants 103 and 10 cannot change any port, and mutant 96 only
+  acts at 8 lanes, while mutants are drawn at 2.
+- The 1.2.1 RTL synthesizes to 51,484 cells against 1.2's 50,928, because
+  ABC maps the changed input unit afresh. That netlist is what the sign-off
+  command compares with the layout, whose cells are 1.2's.
 - The model comparison keeps the worst slack over rise and fall for each
   port, so an error on the other edge would not show, and the output tables
   are sampled from the same extracted timing that the comparison reads
   (run L8).
 - The clock tree uses SLVT buffers, against the plan's LVT, because the LVT
   tree reached 416 ps of insertion at SS (runs C1 and C2).
-- The ECO stage now routes only a window around the changed nets (run E11:
-  47 min 48 s to 7 min 40 s on the 1.0 database, the same 3 cells and 6
-  nets with 0 violations). It came after M11. On M11's database it found
-  nothing to repair and passed it through, as the released stage did. Run
-  M12, a whole `make signoff` of commit 632b969 with it, repeated M11
-  exactly and passed, but it too had nothing to repair.
 
 `moraine_rast` is the only level, so flat timing across a hierarchy does not
 apply.
@@ -169,22 +156,25 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run signoff/moraine_rast.toml --only
-lock,design,bench,mutants,coverage`, the lane-count elaboration check, the
+lock,design,bench,mutants,coverage`, the same items but mutants and coverage
+for release 1.2.1 in its patched copy, the lane-count elaboration check, the
 flow through global placement with its constraint, macro and supply checks in
 every mode, `signoff run --early` on the placed database, and the floorplan
 check on the detailed placement, which is also shown to fail on a damaged
 copy.
 
-`make signoff` rebuilds release 1.2 from a clean checkout to GDS (about
-1 h 30 min at 8 threads in run M14, the ECO stage at 4), checks the rebuild
-against `runs/release_1_2/` (`make check-base`), makes release 1.2.1 on it
-in metal (`make fix-eco`), writes the hand-off views of 1.2.1, runs the
-whole `signoff run signoff/moraine_rast_1_2_1.toml --record`, and then the
-project's own checks on 1.2.1 in a patched copy of the project, each with
-the demonstration that it fails on a damaged input, and the mask comparison
-of the two GDS files. Release 1.2 alone is rebuilt and signed off from its
-own commit, whose `make signoff` runs `signoff/moraine_rast.toml` and
-writes the release record. The own checks:
+`make signoff` rebuilds release 1.2 from a clean checkout to GDS (the ECO
+stage at 4 threads, the rest at 8), checks the rebuild against
+`runs/release_1_2/` (`make check-base`) and runs `signoff run
+signoff/moraine_rast.toml` on it against the committed 1.2 figures. It then
+makes release 1.2.1 in metal (`make fix-eco`), writes the hand-off views of
+1.2.1, runs the whole `signoff run signoff/moraine_rast_1_2_1.toml
+--record`, the project's own checks on 1.2.1 in a patched copy of the
+project, each with the demonstration that it fails on a damaged input, the
+mask comparison of the two GDS files, and the timing of the new paths
+(`make fix-timing`). Run M17 took M17TIME. The own checks of 1.2 ran in run
+M15, from the `make signoff` of ce15e05, which also writes the release
+record (`make release-record`). The own checks:
 
 | Target | Check |
 |---|---|
