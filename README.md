@@ -124,7 +124,7 @@ Open:
   hold flat with its own clock arrivals (Moraine-RAST integration notes).
 - Static IR drop is 1.95% of the 2% limit on VSS (1.78% in 1.1). The
   worst point moved from a color macro to a clock delay buffer of the tree
-  just east of the depth macro wall (``delaybuf_12_clk``). Its cause was not
+  just east of the depth macro wall (`delaybuf_12_clk`). Its cause was not
   looked into, and the top level's own drop comes on top (Moraine-RAST
   integration notes).
 - Mutants 96 and 103 of the 1.2 configuration and mutant 10 of the 1.2.1
@@ -172,7 +172,7 @@ makes release 1.2.1 in metal (`make fix-eco`), writes the hand-off views of
 --record`, the project's own checks on 1.2.1 in a patched copy of the
 project, each with the demonstration that it fails on a damaged input, the
 mask comparison of the two GDS files, and the timing of the new paths
-(`make fix-timing`). Run M17 took M17TIME. The own checks of 1.2 ran in run
+(`make fix-timing`). Run M17 took 2 h 16 min. The own checks of 1.2 ran in run
 M15, from the `make signoff` of ce15e05, which also writes the release
 record (`make release-record`). The own checks:
 
@@ -194,8 +194,10 @@ record (`make release-record`). The own checks:
 
 Other targets: `make ir-estimate` and `hold-classes` (floorplan estimates),
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`eco`, `final`, `views`, `bench`, `readme-picture`. Build output goes to
-`build/`. The ECO stage (`make eco`) sits between detailed routing and fill.
+`eco`, `final`, `views`, `bench`, `readme-picture`, and for release 1.2.1
+`fix-source` (the patched copy), `fix-synth`, `fix-dry-run` (the fix timed
+on a globally routed candidate), `fix-eco`, `fix-own-checks` and `fix-timing`. Build
+output goes to `build/`. The ECO stage (`make eco`) sits between detailed routing and fill.
 It repairs what still fails on the extracted database, one corner a session,
 legalizes only the cells that it changes and routes only their nets, and
 passes the database through when nothing fails.
@@ -239,6 +241,7 @@ listed and passed and a moved cell fail.
 | `flow/` | flow configuration, Tcl hooks and the pin-order file |
 | `mk/` | make rules of the ECO stage, the own checks, the views, the picture and the release record |
 | `scripts/` | the project's own checks and the view scripts |
+| `eco/` | patches and stage scripts of the metal-only release 1.2.1 |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface description, integration notes, design review and release notes |
 | `runs/` | run table, run records and pictures |
