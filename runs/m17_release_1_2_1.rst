@@ -190,6 +190,36 @@ on M17's database, from M17's checkout with its record.
 
 The record check is among the 31, against the rows that M17 wrote.
 
+Static IR drop
+--------------
+
+The IR figure rose from 1.78% in 1.1 to 1.95% on VSS in 1.2, and 1.2.1
+keeps it. The sign-off command's voltage file of M17's base
+(``ir/VSS.voltage.csv``) was read along the depth macro wall's east edge,
+where the centre rows begin (x = 40.07 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - VSS rail
+     - Drop at x = 40.1 um, 1.1 (M11)
+     - Drop at x = 40.1 um, 1.2 (M17)
+   * - y = 55.62 um
+     - 9.5 mV
+     - 13.7 mV
+   * - every other rail from y = 45 to 66 um
+     - 3.6 to 7.0 mV
+     - 3.4 to 6.4 mV
+
+Along the rail at y = 55.62 um the drop falls from 13.7 mV at the wall to
+4 mV at x = 50 um, so that rail is fed from its east side only, while its
+neighbours are fed near the wall. In 1.1 the only large cell at its west
+end was depth macro 3's clock tap (BUFx12). In 1.2 the tree also placed
+``delaybuf_12_clk``, ``clkload63`` and ``clkbuf_leaf_145_clk_regs`` within
+1.2 um of it. Why the grid feeds this one rail worse was not found. A
+change of the grid or a keep-out for clock cells there moves base layers,
+so it belongs to the next full release, not to a metal-only one.
+
 What was not done
 -----------------
 

@@ -122,11 +122,15 @@ Open:
   macro's write data input. Skew at SS is 76.9 ps against 80 ps, and setup
   at SS has 14.9 ps of margin. The top level should time the block's FF
   hold flat with its own clock arrivals (Moraine-RAST integration notes).
-- Static IR drop is 1.95% of the 2% limit on VSS (1.78% in 1.1). The
-  worst point moved from a color macro to a clock delay buffer of the tree
-  just east of the depth macro wall (`delaybuf_12_clk`). Its cause was not
-  looked into, and the top level's own drop comes on top (Moraine-RAST
-  integration notes).
+- Static IR drop is 1.95% of the 2% limit on VSS (1.78% in 1.1), and the
+  top level's own drop comes on top (Moraine-RAST integration notes). The
+  worst point is one VSS rail (y = 55.62 um) at the east edge of the depth
+  macro wall, which reads 13.7 mV there against 4 to 6 mV on every other
+  rail beside the wall, so it is fed worse by the grid. In 1.1 it read
+  9.5 mV with only depth macro 3's clock tap on it. In 1.2 the tree also
+  put a delay buffer, a clock load cell and a leaf buffer there (run
+  record M17). A grid or placement fix changes base layers, so it waits for
+  the next full release.
 - Mutants 96 and 103 of the 1.2 configuration and mutant 10 of the 1.2.1
   configuration survive, and are listed in `signoff/pending` with their
   causes. Mutants 103 and 10 cannot change any port, and mutant 96 only
