@@ -351,6 +351,13 @@ FF, and the models built from it, carry a 10% derate on the macros and are
 estimates where a path starts or ends at a macro. That applies to the read
 data paths inside the block, not to its ports.
 
+Hold at FF inside the block closes with only 1.0 ps of margin, at a depth
+macro's write data input. The views model the ports only, so a top level
+that clocks the block differently from its own SDC must time the block's
+internal hold flat (the block's netlist and SPEF read under the top's clock
+arrivals) at FF, since a few picoseconds of difference in the block's clock
+would show there first.
+
 Changes in releases 1.2 and 1.2.1
 ---------------------------------
 
