@@ -104,7 +104,6 @@ passed. Every figure equals M15's.
 
 .. code-block:: text
 
-   check_base: record runs/release_1_2
    check_base: clean
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS moraine_rast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
