@@ -293,7 +293,8 @@ must run throughout. The block is in reset from the second rising edge after
      - low
      - low, since no tile is open
    * - ``chain_out[3:0]``
-     - low
+     - low after the first cycle, which still shows the events from before
+       the reset
      - events of this instance
    * - ``chain_out[31:4]``
      - keep passing ``chain_in[27:0]``

@@ -373,8 +373,8 @@ link, in the order in which quads were tested.
    * - 63:55
      - 0
 
-At most 64 quads are outstanding at the shader core, counted from the quad's
-transfer to the transfer of its color return. The block holds back rather than
+At most 64 quads are outstanding at the shader core after any edge, counted
+from the quad's transfer to the transfer of its color return. The block holds back rather than
 exceed this.
 
 Colors from the shader
@@ -415,8 +415,8 @@ of the returned color ``s`` over its stored color ``d``:
 Color returns take effect in the order in which they are transferred, each as
 if it were finished before the next began.
 
-A color return that arrives while no quad is outstanding is accepted, writes
-nothing and raises the error event.
+A color return transferred on an edge before which no quad is outstanding is
+accepted, writes nothing and raises the error event.
 
 Resolve and L2
 --------------
@@ -487,7 +487,8 @@ Throughput
 Depth and stencil take one sample pair of all four pixels a cycle, so a fully
 covered quad takes two cycles and a fully covered tile 128. The testbench
 measures this with one triangle that covers a whole tile, and a shader core
-that takes a quad every two cycles and returns its colors. The figure
+that holds ``quad_ready`` low for one cycle after each quad it takes and
+returns its colors. The figure
 ``depth_tile_cycles`` is the number of cycles from the first to the last quad
 transfer of that tile, plus 2. Blending takes ``16 / BLEND_LANES`` cycles a
 quad, and the resolve 128 cycles a tile.
@@ -535,7 +536,9 @@ throughout. The block is in reset from the second rising edge after ``rst_n``
 falls until the second rising edge after it rises.
 
 While the block is in reset, ``tiler_ready``, ``color_ready``, ``quad_valid``
-and ``l2_valid`` are low, so no transfer completes. Work in flight is lost.
+and ``l2_valid`` are low, so no transfer completes. A transfer on the edge at
+which the block enters reset completes and is lost with the work in flight,
+its events included. Work in flight is lost.
 After reset no tile is open, the state is that of the STATE table, nothing is
 outstanding, and ``tiler_ready`` and ``color_ready`` are high, so a transfer
 can complete on the first edge after the block leaves reset. The tiler starts
