@@ -280,6 +280,7 @@ module moraine_rast #(
     // Resolve
     logic               resolve_start;
     logic               l2_valid_register;
+    logic               l2_last_register;
 
     rast_resolve u_resolve (
         .clk                  (clk),
@@ -297,7 +298,7 @@ module moraine_rast #(
         .l2_ready             (l2_ready),
         .l2_data              (l2_data),
         .l2_addr              (l2_addr),
-        .l2_last              (l2_last),
+        .l2_last              (l2_last_register),
         .resolve_done         (resolve_done),
         // The tiler port is held closed until resolve_done, so nothing
         // needs the busy level
@@ -328,10 +329,12 @@ module moraine_rast #(
         .chain_out             (chain_out)
     );
 
-    // No transfer completes while the units behind a port are in reset
+    // No transfer completes while the units behind a port are in reset. The
+    // last-beat flag is gated with its valid, since it reads 0 whenever l2_valid is low.
     assign tiler_ready = tiler_ready_register & ~reset;
     assign color_ready = color_ready_register & ~reset;
     assign quad_valid = quad_valid_register & ~reset;
     assign l2_valid = l2_valid_register & ~reset;
+    assign l2_last = l2_last_register & ~reset;
 
 endmodule

@@ -169,7 +169,6 @@ module rast_input (
     // Packet decode
     logic tile_open;
     logic plane_beat;
-    logic plane_drop;
 
     logic [3:0] head_type;
     logic is_begin;
@@ -197,8 +196,11 @@ module rast_input (
 
     assign refuse = is_unknown | ((is_triangle | is_end) & ~tile_open) | (is_begin & tile_open);
     // The raster's ready is a flop, so the descriptor register can be
-    // reloaded in the cycle in which the raster lets go of it
-    assign triangle_take = is_triangle & tile_open & (~triangle_valid | triangle_ready);
+    // reloaded in the cycle in which the raster lets go of it. A type-4
+    // triangle waits until its plane beat is in the skid buffer or on the
+    // port, so that edges and plane load in one cycle and the descriptor is
+    // never loaded without being valid.
+    assign triangle_take = tile_open & (~triangle_valid | triangle_ready) & (is_flat | (is_plane & (skid_valid | accept)));
     assign state_take = is_state & ~triangle_valid & raster_idle & depth_idle;
     // The port stays closed from TILE_END to the end of the resolve, so a
     // TILE_BEGIN that reaches the decode never waits for the previous tile
@@ -209,57 +211,47 @@ module rast_input (
 
     assign closing_clear = resolve_done;
 
+    // The plane beat reaches the head after its triangle has been loaded or
+    // refused, so the head only drops it
     always_ff @(posedge clk) begin
         if (reset) begin
             plane_beat <= 1'b0;
-            plane_drop <= 1'b0;
         end else if (head_valid) begin
             if (plane_beat) begin
                 plane_beat <= 1'b0;
             end else if (is_plane & (refuse | triangle_take)) begin
                 plane_beat <= 1'b1;
-                plane_drop <= refuse;
             end
         end
     end
 
     // Triangle descriptor
-    logic load_edges;
-    logic load_plane;
-    logic plane_ready;
+    logic load_triangle;
+    logic [103:0] plane_data;
 
-    assign load_edges = head_valid & triangle_take;
-    assign plane_ready = head_valid & plane_beat & ~plane_drop;
-    assign load_plane = (load_edges & is_flat) | plane_ready;
+    assign load_triangle = head_valid & triangle_take;
+    assign plane_data = skid_valid ? skid_data[103:0] : tiler_data[103:0];
 
     always_ff @(posedge clk) begin
         if (reset) begin
             triangle_valid <= 1'b0;
-        end else if (load_plane) begin
+        end else if (load_triangle) begin
             triangle_valid <= 1'b1;
         end else if (triangle_ready) begin
             triangle_valid <= 1'b0;
         end
     end
 
-    logic edge_clk;
-    logic plane_clk;
+    logic triangle_clk;
 
-    rast_clock_gate u_edge_gate (
+    rast_clock_gate u_triangle_gate (
         .clk         (clk),
-        .enable      (load_edges | reset),
+        .enable      (load_triangle | reset),
         .test_enable (scan_en),
-        .gated_clk   (edge_clk)
+        .gated_clk   (triangle_clk)
     );
 
-    rast_clock_gate u_plane_gate (
-        .clk         (clk),
-        .enable      (load_plane | reset),
-        .test_enable (scan_en),
-        .gated_clk   (plane_clk)
-    );
-
-    always_ff @(posedge edge_clk) begin
+    always_ff @(posedge triangle_clk) begin
         triangle_qx0 <= head_data[6:4];
         triangle_qy0 <= head_data[9:7];
         triangle_qx1 <= head_data[12:10];
@@ -270,13 +262,10 @@ module rast_input (
             triangle_b[e] <= head_data[61*e+49 +: 17];
             triangle_c[e] <= head_data[61*e+66 +: 27];
         end
-    end
-
-    always_ff @(posedge plane_clk) begin
-        if (plane_beat) begin
-            triangle_z0 <= head_data[39:0];
-            triangle_dzx <= head_data[71:40];
-            triangle_dzy <= head_data[103:72];
+        if (is_plane) begin
+            triangle_z0 <= plane_data[39:0];
+            triangle_dzx <= plane_data[71:40];
+            triangle_dzy <= plane_data[103:72];
         end else begin
             triangle_z0 <= {8'd0, head_data[238:215], 8'd0};
             triangle_dzx <= '0;

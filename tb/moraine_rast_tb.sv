@@ -888,6 +888,11 @@ module moraine_rast_tb;
     int beats_at_reset;
     int quads_at_reset;
 
+    // Reset with the last L2 beat waiting
+    bit last_beat_armed;
+    bit last_beat_hold;
+    int last_beat_cycle;
+
     // Reset length and the first edge out of reset
     localparam int RESET_EDGES = 8;
     int      reset_edges;
@@ -922,6 +927,12 @@ module moraine_rast_tb;
     int figure_first;
     int figure_last;
     bit measure_figure;
+
+    // One-quad triangle rate
+    bit rate_measure;
+    int rate_base;
+    int rate_first;
+    int rate_last;
 
     // Divide coverage
     bit dividend_seen [65026];
@@ -1196,6 +1207,12 @@ module moraine_rast_tb;
             end
         end
 
+        // l2_last low whenever l2_valid is low, reset included
+        if (!power_on && l2_valid !== 1'b1 && l2_last !== 1'b0) begin
+            fail($sformatf("l2_last is %b while l2_valid is %b%s", l2_last, l2_valid,
+                rst_running ? $sformatf(", %0d cycles after rst_n fell", rel) : ""));
+        end
+
         // Reset triggers that act on this cycle's drive
         if (trigger_kind == TRIGGER_AT && cycle >= trigger_cycle) begin
             start_reset();
@@ -1315,7 +1332,14 @@ module moraine_rast_tb;
         end
 
         // L2 link
-        if (window || focus_forced(L2)) begin
+        if (last_beat_armed && l2_valid === 1'b1 && l2_last === 1'b1) begin
+            last_beat_armed = 1'b0;
+            last_beat_hold = 1'b1;
+            last_beat_cycle = cycle;
+        end
+        if (last_beat_hold) begin
+            l2_ready = 1'b0;
+        end else if (window || focus_forced(L2)) begin
             l2_ready = 1'b1;
         end else if (power_on || focus_off(L2)) begin
             l2_ready = 1'b0;
@@ -1425,6 +1449,12 @@ module moraine_rast_tb;
                 end
                 figure_last = cycle;
             end
+            if (rate_measure && quad_transfers == rate_base) begin
+                rate_first = cycle;
+            end
+            if (rate_measure && quad_transfers == rate_base + 59) begin
+                rate_last = cycle;
+            end
             quad_transfers++;
         end
 
@@ -1501,6 +1531,7 @@ module moraine_rast_tb;
         end
         if (rst_running && cycle - rst_start == 10) begin
             rst_running = 1'b0;
+            last_beat_hold = 1'b0;
             focus_link = -1;
             resets_done++;
             last_progress = cycle;
@@ -1743,6 +1774,50 @@ module moraine_rast_tb;
         wait_idle();
     endtask
 
+    // Sixty one-quad triangles, fully covered and each on its own quad, with
+    // every beat offered back to back. The shader core keeps all returns
+    // until the last quad, which stays under the limit of 64, so only the
+    // raster sets the pace.
+    task automatic measure_triangle_rate(bit plane, output int cycles);
+        int waited;
+        set_links(100, 100, 100, 100);
+        stim.push_state(stim.default_state());
+        stim.depth_center = stim.pick(1 << 20, 1 << 23);
+        stim.push_tile_begin(50 + plane, 41, 24'hFFFFFF, 0, $urandom);
+        for (int q = 0; q < 60; q++) begin
+            triangle_t shape;
+            shape = stim.full_tile_triangle();
+            shape.qx0 = q % 8;
+            shape.qx1 = q % 8;
+            shape.qy0 = q / 8;
+            shape.qy1 = q / 8;
+            shape.plane = plane;
+            shape.dzx = stim.pick(-64, 64);
+            shape.dzy = stim.pick(-64, 64);
+            shape.z0 = longint'(stim.depth_center) * 256;
+            stim.push(stim.beat_triangle(shape), 0);
+            if (plane) begin
+                stim.push(stim.beat_plane(shape), 0);
+            end
+        end
+        stim.push_tile_end();
+
+        shader_hold = 1'b1;
+        rate_base = quad_transfers;
+        rate_first = -1;
+        rate_last = -1;
+        rate_measure = 1'b1;
+        waited = 0;
+        while (quad_transfers < rate_base + 60 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        rate_measure = 1'b0;
+        shader_hold = 1'b0;
+        wait_idle();
+        cycles = rate_first >= 0 && rate_last >= 0 ? rate_last - rate_first : -1;
+    endtask
+
     task automatic run_credit();
         state_t s;
         int stable;
@@ -1798,6 +1873,26 @@ module moraine_rast_tb;
             end
         end
         wait_idle();
+
+        // One-quad triangle rate, flat and plane
+        for (int plane = 0; plane < 2; plane++) begin
+            int cycles;
+            string figure;
+            figure = "flat_triangle_cycles";
+            if (plane) begin
+                figure = "plane_triangle_cycles";
+            end
+            measure_triangle_rate(plane, cycles);
+            if (cycles < 0) begin
+                fail($sformatf("credit: fewer than 60 quads of one-quad triangles of type %0d reached the quad link", 3 + plane));
+            end else begin
+                $display("FIGURE %s %0d", figure, cycles);
+                if (cycles > 59 * 3) begin
+                    fail($sformatf("credit: 60 one-quad triangles of type %0d took %0d cycles from the first quad transfer to the last, at most %0d (3 cycles a triangle)",
+                        3 + plane, cycles, 59 * 3));
+                end
+            end
+        end
     endtask
 
     // Resets at every phase of a transfer on each link, mid-resolve, between
@@ -1853,6 +1948,53 @@ module moraine_rast_tb;
         stim.push_tile_end();
     endtask
 
+    // An empty tile resolves at full L2 rate until the beat of quad 63, which
+    // the L2 link then refuses. Reset falls a few cycles later, so it gates
+    // l2_valid while that beat is still offered with l2_last high.
+    task automatic reset_at_last_beat();
+        int waited;
+        set_links(80, 70, 80, 100);
+        set_stalls(0, 0, 0);
+        restart_queue.delete();
+        begin
+            tiler_item_t item;
+            item.data = stim.beat_tile_begin(stim.pick(0, 255), stim.pick(0, 255), $urandom, $urandom, $urandom);
+            item.gap = 0;
+            restart_queue.push_back(item);
+        end
+        stim.push_tile_begin(stim.pick(0, 255), stim.pick(0, 255), 24'hFFFFFF, 0, $urandom);
+        stim.push_tile_end();
+        last_beat_armed = 1'b1;
+
+        waited = 0;
+        while (!last_beat_hold) begin
+            @(posedge clk);
+            waited++;
+            if (waited > 2000) begin
+                reset_cases++;
+                fail($sformatf("reset %0d: trigger last L2 beat, not reached in 2000 cycles", reset_cases));
+                last_beat_armed = 1'b0;
+                return;
+            end
+        end
+        if (model.beats.size() != 1) begin
+            fail($sformatf("reset: quad 63 was offered at cycle %0d with %0d L2 beats still due, expected 1", last_beat_cycle, model.beats.size()));
+        end
+
+        trigger_cycle = cycle + stim.pick(2, 4);
+        trigger_kind = TRIGGER_AT;
+        while (trigger_kind != TRIGGER_NONE || rst_running) begin
+            @(posedge clk);
+        end
+        report_reset("trigger last L2 beat held, L2 link, phase -", 1'b0);
+        if (beats_at_reset != 1) begin
+            fail($sformatf("reset: %0d L2 beats were due as reset fell, expected the beat of quad 63 alone", beats_at_reset));
+        end
+        stim.push_tile_end();
+        set_links(80, 70, 80, 70);
+        set_stalls(1, 5, 30);
+    endtask
+
     // The block has one clock and one reset, so there is no other reset to
     // combine with this one and no transfer between clocks to reset in. Every
     // case runs in traffic at the minimum length. The power-on case starts from
@@ -1882,6 +2024,8 @@ module moraine_rast_tb;
         reset_once(TRIGGER_PLANE, 0, 0);
         reset_once(TRIGGER_AT, 0, 0);
         reset_once(TRIGGER_AT, 0, 0);
+        wait_idle();
+        reset_at_last_beat();
         wait_idle();
         stim.push_random_tile(255, 0, 12, 30);
         wait_idle();
@@ -2437,6 +2581,9 @@ module moraine_rast_tb;
         focus_transfer = -1;
         beats_at_reset = 0;
         quads_at_reset = 0;
+        last_beat_armed = 1'b0;
+        last_beat_hold = 1'b0;
+        last_beat_cycle = 0;
         reset_edges = 0;
         reset_low_edges = 0;
         reset_fall_ns = 0.0;
@@ -2463,6 +2610,10 @@ module moraine_rast_tb;
         figure_first = 0;
         figure_last = 0;
         measure_figure = 1'b0;
+        rate_measure = 1'b0;
+        rate_base = 0;
+        rate_first = -1;
+        rate_last = -1;
         resolve_count = 0;
         model = new();
         stim = new();
