@@ -29,8 +29,15 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
     # Shift runs with test mode asserted.
     set_case_analysis 1 [get_ports test_mode]
-    # Shift holds scan enable high, so every flip-flop takes SI and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift holds scan enable high, so every flip-flop takes SI and every
+    # clock gate is open. The case value goes on the flip-flops' SE pins and
+    # not on the port, because OpenSTA passes no clock edge through an ICG
+    # whose SE is held at 1, and every register behind a gate would go untimed.
+    set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && name == SE"]
+    if {[llength $scan_enables] == 0} {
+        error "shift mode: no scan flip-flop in the design"
+    }
+    set_case_analysis 1 $scan_enables
 } elseif {$mode eq "capture"} {
     # Capture runs with test mode asserted.
     set_case_analysis 1 [get_ports test_mode]
@@ -96,6 +103,10 @@ set_false_path -hold -from [get_ports rst_n]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The register-file macro has a typical view only, so it gets twice the margin.
+# The register-file macro has a typical view only, so it gets twice the
+# margin. Its setup and hold checks both grow by 10%, which takes the late
+# factor for setup and an early factor above 1 for hold.
 set_timing_derate -cell_delay -early 0.9 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.1 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -early 1.1 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_check -late 1.1 [get_lib_cells */fakeregfile_128x64]

@@ -25,7 +25,7 @@ Units
      - Work
    * - ``moraine_rast``
      - Top level. Reset synchronizer, reset gating of the four handshake
-       outputs, unit wiring.
+       outputs and ``l2_last``, unit wiring.
    * - ``rast_input``
      - Tiler port register, packet decode, STATE and tile registers, protocol
        errors. Holds STATE until earlier triangles have left the depth
@@ -149,7 +149,10 @@ samples and pixels are fixed offsets of it.
 
 The walk starts the next triangle in the cycle in which the last quad of the
 current one moves on, if its setup is done, so a triangle of one quad takes
-three cycles. A descriptor with an empty box is taken at once, with no setup.
+three cycles, of type 3 or 4. The input unit loads a type-4 descriptor only
+once its plane beat is in the skid buffer or on the port, and then loads the
+edges from the head register and the plane from that beat in the same cycle.
+A descriptor with an empty box is taken at once, with no setup.
 The top-left rule is a bias of -1 on every edge that is neither a top nor a
 left edge (A < 0, or A = 0 and B <= 0), so a sample is inside when all three
 sums are at least 0.
@@ -330,7 +333,8 @@ test enable of every gate is ``scan_en``.
 and release are both synchronous. The block has no asynchronous reset, so
 every flip-flop is an ordinary scan flip-flop. The synchronized reset drives
 the synchronous resets and gates ``tiler_ready``, ``color_ready``,
-``quad_valid`` and ``l2_valid`` after their registers.
+``quad_valid`` and ``l2_valid`` after their registers. ``l2_last`` gets the
+same gate, because it must read 0 whenever ``l2_valid`` is low.
 
 Timing budgets
 --------------
@@ -339,6 +343,8 @@ The block is signed off at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 derates on cells and nets, 28 ps of setup and 10 ps of hold uncertainty, and
 hold also at the fast corner. The macros have only a typical timing view, so
 they carry a 10% derate and every figure that rests on them is an estimate.
+The derate applies to their delays and to their setup and hold checks, so the
+50 ps setup and hold of a macro input are both timed as 55 ps.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +359,7 @@ they carry a 10% derate and every figure that rests on them is an estimate.
      - 218 ps clock to data, 240 ps with the 10% derate
      - about 600 ps, so read data is registered at once
    * - Register to macro write
-     - 50 ps setup, 55 ps derated
+     - 50 ps setup and hold, 55 ps each derated
      - about 790 ps
    * - West input to register
      - 943 - 470 budget - 28, less derate and setup
@@ -540,7 +546,10 @@ scan cell has only an inverted output, so each chain inverts once per cell. No
 chain ends on the first stage of the reset synchronizer. In ``shift`` the
 clock runs at 5 ns with ``test_mode`` and ``scan_en`` at 1, and in
 ``capture`` at 5 ns with ``scan_en`` at 0. Every port is held to half the scan
-period in both test modes.
+period in both test modes. The shift constraints hold the flip-flops' scan
+enables at 1 rather than the ``scan_en`` port, because the timer passes no
+clock edge through a clock gate whose test enable is held at 1, and the
+registers behind the gates would go untimed in shift.
 
 Spare cells
 -----------

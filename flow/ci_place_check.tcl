@@ -27,19 +27,15 @@ foreach line [split $log "\n"] {
     }
 }
 
-# No unconstrained endpoint, unclocked register or loop. In shift, scan_en
-# holds the clock gates' SE at 1, and OpenSTA then passes no clock edge
-# through them, so their registers read as unclocked there.
+# No unconstrained endpoint, unclocked register or loop
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-if {$mode ne "shift"} {
-    utl::teeStringBegin
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-    set log [string trim [utl::teeStringEnd]]
-    if {$log ne ""} {
-        set lines [split $log "\n"]
-        failure "check_setup: [join [lrange $lines 0 5] { | }][expr {[llength $lines] > 6 ? { | ...} : {}}]"
-    }
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set log [string trim [utl::teeStringEnd]]
+if {$log ne ""} {
+    set lines [split $log "\n"]
+    failure "check_setup: [join [lrange $lines 0 5] { | }][expr {[llength $lines] > 6 ? { | ...} : {}}]"
 }
 
 # Macros: fixed, inside the core, on the grid, apart
