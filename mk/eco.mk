@@ -1,7 +1,7 @@
 # Post-route ECO on the detailed-routed database, ahead of fill
 
-# Four threads leave room for a place-and-route run beside it
-ECO_THREADS ?= 4
+# The stage's router is most of its time, so it gets the flow's thread count
+ECO_THREADS ?= $(NUM_CORES)
 # Setup and slew are repaired at SS first, then hold at FF, each corner in a
 # session of its own
 ECO_CORNERS ?= slow fast
