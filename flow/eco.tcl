@@ -148,7 +148,7 @@ if {$corner eq $::env(RAST_ECO_HOLD_CORNER)} {
 } else {
     set setup_margin [rast::setting RAST_ECO_SETUP_MARGIN 0]
     set slew_margin [rast::setting RAST_ECO_SLEW_MARGIN 0]
-    set work [expr {[worst_slack -max] < 0 || [sta::max_slew_violation_count]
+    set work [expr {[worst_slack -max] < $setup_margin || [sta::max_slew_violation_count]
         || [sta::max_capacitance_violation_count] || [llength $trimmed]}]
 }
 

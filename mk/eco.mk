@@ -9,11 +9,11 @@ ECO_HOLD_CORNER ?= fast
 # Margins (ps, and percent of the slew and capacitance limits). Hold at FF
 # below 6 ps is work, since a top that times the block flat reads its hold
 # 4 to 6 ps worse than the block alone. Setup at SS must keep 10 ps once
-# hold is repaired.
+# hold is repaired, so the SS round repairs setup to 1 ps above that floor.
 ECO_HOLD_MARGIN ?= 6
 ECO_HOLD_ALLOWANCE ?= 1
-ECO_SETUP_MARGIN ?= 0
 ECO_SETUP_FLOOR ?= 10
+ECO_SETUP_MARGIN ?= 11
 ECO_SLEW_MARGIN ?= 0
 # Delay cell for the hold endpoints that repair_timing leaves short. The
 # platform's HB cells are among the flow's don't-use cells.
