@@ -147,8 +147,9 @@ if {$corner eq $::env(RAST_ECO_HOLD_CORNER)} {
     }
 } else {
     set setup_margin [rast::setting RAST_ECO_SETUP_MARGIN 0]
+    set setup_target [rast::setting RAST_ECO_SETUP_TARGET 11]
     set slew_margin [rast::setting RAST_ECO_SLEW_MARGIN 0]
-    set work [expr {[worst_slack -max] < $setup_margin || [sta::max_slew_violation_count]
+    set work [expr {[worst_slack -max] < $setup_target || [sta::max_slew_violation_count]
         || [sta::max_capacitance_violation_count] || [llength $trimmed]}]
 }
 
@@ -199,6 +200,42 @@ if {$corner eq $::env(RAST_ECO_HOLD_CORNER)} {
 } else {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
     repair_timing -setup -setup_margin $setup_margin -verbose
+
+    # Setup paths still below the target get their logic cells in SLVT,
+    # worst path first, which keeps every footprint and wire
+    set swaps 0
+    for {set round 0} {$round < 10} {incr round} {
+        set paths [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1]
+        if {![llength $paths]} {
+            break
+        }
+        set progress 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {![llength $cell]} {
+                    continue
+                }
+                set master [get_property $cell ref_name]
+                if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} $master]} {
+                    continue
+                }
+                if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
+                    continue
+                }
+                if {![llength [get_lib_cells -quiet */$twin]]} {
+                    continue
+                }
+                replace_cell $cell $twin
+                incr swaps
+                incr progress
+            }
+        }
+        if {!$progress} {
+            break
+        }
+    }
+    eco::note [format "%d cells on setup paths swapped to SLVT, setup WNS now %.1f ps" $swaps [worst_slack -max]]
 }
 
 # Changed cells

@@ -413,8 +413,20 @@ while {1} {
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 error "detailed routing failed at $pin_name, which has no net"
             }
-            eco::release [$iterm getNet]
-            eco::note "wire of [[$iterm getNet] getName] destroyed after DRT-1231 at $pin_name"
+            set net [$iterm getNet]
+            set name [$net getName]
+            # A frozen net with pins outside the windows cannot be routed
+            # here (run M20, a scan enable net). Its wire is already on the
+            # pin, so the pin leaves the net in this copy only and the wire
+            # stays as a fixed neighbour.
+            if {[dict exists $terminals $name] && ![dict exists $routing $name]
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] != [dict get $terminals $name]} {
+                $iterm disconnect
+                eco::note "$pin_name left out of this copy after DRT-1231, the wire of $name stays"
+                continue
+            }
+            eco::release $net
+            eco::note "wire of $name destroyed after DRT-1231 at $pin_name"
         }
         continue
     }

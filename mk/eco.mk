@@ -9,11 +9,15 @@ ECO_HOLD_CORNER ?= fast
 # Margins (ps, and percent of the slew and capacitance limits). Hold at FF
 # below 6 ps is work, since a top that times the block flat reads its hold
 # 4 to 6 ps worse than the block alone. Setup at SS must keep 10 ps once
-# hold is repaired, so the SS round repairs setup to 1 ps above that floor.
+# hold is repaired, so the SS round takes setup to 1 ps above that floor:
+# repair_timing to 0 ps, then Vt swaps on the paths still below the target.
+# Buffering by repair_timing above 0 ps stopped on the raster setup's
+# operand select with RSZ-0074 (no tree from the incremental routes).
 ECO_HOLD_MARGIN ?= 6
 ECO_HOLD_ALLOWANCE ?= 1
 ECO_SETUP_FLOOR ?= 10
-ECO_SETUP_MARGIN ?= 11
+ECO_SETUP_MARGIN ?= 0
+ECO_SETUP_TARGET ?= 11
 ECO_SLEW_MARGIN ?= 0
 # Delay cell for the hold endpoints that repair_timing leaves short. The
 # platform's HB cells are among the flow's don't-use cells.
@@ -58,7 +62,7 @@ eco_libs = $(foreach vt,LVT RVT SLVT, \
 ECO_ENV = RAST_FLOW_DIR=$(CURDIR)/flow RAST_SDC=$(CURDIR)/constraints/moraine_rast.sdc \
 	RAST_ECO_PLATFORM=$(ECO_PLATFORM) RAST_ECO_REPORTS=$(ECO_WORK) \
 	RAST_ECO_DONT_USE='$(DONT_USE)' RAST_ECO_HOLD_CORNER=$(ECO_HOLD_CORNER) \
-	RAST_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAST_ECO_HOLD_ALLOWANCE=$(ECO_HOLD_ALLOWANCE) RAST_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RAST_ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+	RAST_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAST_ECO_HOLD_ALLOWANCE=$(ECO_HOLD_ALLOWANCE) RAST_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RAST_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) RAST_ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	RAST_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) RAST_ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 	RAST_ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) RAST_ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
 	RAST_ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) RAST_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) RAST_MACRO_CLOCK_LEAD=$(ECO_TAP_LEAD) \
@@ -74,7 +78,7 @@ $(ECO_STAMPS)/eco_input.done: $(ECO_STAMPS)/route.done
 	@touch $@
 
 $(ECO_STAMPS)/eco.hash: $(ECO_STAMPS)/eco_input.done FORCE
-	$(call content_hash,$@,$(ECO_ROUTED) constraints/moraine_rast.sdc mk/eco.mk $(ECO_SCRIPTS),$(ECO_CORNERS) $(ECO_HOLD_CORNER) $(ECO_HOLD_MARGIN) $(ECO_HOLD_ALLOWANCE) $(ECO_SETUP_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_SLEW_MARGIN) $(ECO_DELAY_CELL) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_ITERATIONS) $(ECO_TAP_LEAD) $(ECO_TAP_EARLY) $(ECO_TAP_SLEW) $(ECO_TAP_MASTERS) $(DONT_USE))
+	$(call content_hash,$@,$(ECO_ROUTED) constraints/moraine_rast.sdc mk/eco.mk $(ECO_SCRIPTS),$(ECO_CORNERS) $(ECO_HOLD_CORNER) $(ECO_HOLD_MARGIN) $(ECO_HOLD_ALLOWANCE) $(ECO_SETUP_MARGIN) $(ECO_SETUP_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_MARGIN) $(ECO_DELAY_CELL) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_ITERATIONS) $(ECO_TAP_LEAD) $(ECO_TAP_EARLY) $(ECO_TAP_SLEW) $(ECO_TAP_MASTERS) $(DONT_USE))
 
 # Each round reads the previous one's database. A round with nothing to
 # repair copies it unchanged, and the next round reuses its parasitics. A
