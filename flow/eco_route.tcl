@@ -356,8 +356,8 @@ eco::note "[llength $frozen] routed nets frozen"
 
 # Detailed routing
 # A routed block can stop the router on a pin without access point (DRT-1231)
-# on a net next to the changes. That net's wire is destroyed as well and the
-# router runs again. Markers left between a new wire and a frozen one do not
+# on a net next to the changes. The pin leaves that net in this copy, or for
+# a changed net the wire is destroyed, and the router runs again. Markers left between a new wire and a frozen one do not
 # clear while the frozen wire cannot move (five at the depth macro pins after
 # 79 hold cells, for 20 iterations), so the frozen nets named in the markers
 # are released with their guides and routed again, if the window holds every
@@ -415,12 +415,11 @@ while {1} {
             }
             set net [$iterm getNet]
             set name [$net getName]
-            # A frozen net with pins outside the windows cannot be routed
-            # here (run M20, a scan enable net). Its wire is already on the
-            # pin, so the pin leaves the net in this copy only and the wire
-            # stays as a fixed neighbour.
-            if {[dict exists $terminals $name] && ![dict exists $routing $name]
-                && [llength [$net getITerms]] + [llength [$net getBTerms]] != [dict get $terminals $name]} {
+            # A frozen net's wire is already on the pin, so the pin leaves the
+            # net in this copy only and the wire stays as a fixed neighbour.
+            # Released for rerouting, such a net stayed unrouted (run M20, a
+            # scan enable net).
+            if {![dict exists $routing $name]} {
                 $iterm disconnect
                 eco::note "$pin_name left out of this copy after DRT-1231, the wire of $name stays"
                 continue
