@@ -200,42 +200,6 @@ if {$corner eq $::env(RAST_ECO_HOLD_CORNER)} {
 } else {
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
     repair_timing -setup -setup_margin $setup_margin -verbose
-
-    # Setup paths still below the target get their logic cells in SLVT,
-    # worst path first, which keeps every footprint and wire
-    set swaps 0
-    for {set round 0} {$round < 10} {incr round} {
-        set paths [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1]
-        if {![llength $paths]} {
-            break
-        }
-        set progress 0
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set cell [get_cells -quiet -of_objects [get_property $point pin]]
-                if {![llength $cell]} {
-                    continue
-                }
-                set master [get_property $cell ref_name]
-                if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} $master]} {
-                    continue
-                }
-                if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
-                    continue
-                }
-                if {![llength [get_lib_cells -quiet */$twin]]} {
-                    continue
-                }
-                replace_cell $cell $twin
-                incr swaps
-                incr progress
-            }
-        }
-        if {!$progress} {
-            break
-        }
-    }
-    eco::note [format "%d cells on setup paths swapped to SLVT, setup WNS now %.1f ps" $swaps [worst_slack -max]]
 }
 
 # Changed cells
@@ -386,6 +350,63 @@ eco::note "[dict size $reroute] nets to route: [lsort [dict keys $reroute]]"
 
 global_route -end_incremental
 global_connect
+
+# A cell changed inside the incremental global routing loses the wires of
+# its nets, a Vt swap by repair_timing included, so any net left without a
+# wire is routed again
+set unwired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $reroute [$net getName]]
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set reroute [$net getName] $net
+        incr unwired
+    }
+}
+eco::note "$unwired more nets without a wire are routed again"
+
+# Setup paths still below the target get their logic cells in SLVT, worst
+# path first. A Vt swap keeps footprint, pins and wires, and outside the
+# incremental global routing the wires stay.
+if {$corner ne $::env(RAST_ECO_HOLD_CORNER)} {
+    set setup_swaps 0
+    for {set round 0} {$round < 10} {incr round} {
+        set paths [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1]
+        if {![llength $paths]} {
+            break
+        }
+        set progress 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                if {![llength $cell]} {
+                    continue
+                }
+                set inst [$block findInst [get_full_name $cell]]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} $master]} {
+                    continue
+                }
+                if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin]} {
+                    continue
+                }
+                set twin_master [[ord::get_db] findMaster $twin]
+                if {$twin_master eq "NULL"} {
+                    continue
+                }
+                $inst swapMaster $twin_master
+                incr setup_swaps
+                incr progress
+            }
+        }
+        if {!$progress} {
+            break
+        }
+    }
+    eco::note [format "%d cells on setup paths swapped to SLVT, setup WNS now %.1f ps" $setup_swaps [worst_slack -max]]
+}
 
 # A round that only swapped Vt has nothing to route
 if {![dict size $reroute]} {
