@@ -356,8 +356,8 @@ eco::note "[llength $frozen] routed nets frozen"
 
 # Detailed routing
 # A routed block can stop the router on a pin without access point (DRT-1231)
-# on a net next to the changes. The pin leaves that net in this copy, or for
-# a changed net the wire is destroyed, and the router runs again. Markers left between a new wire and a frozen one do not
+# on a net next to the changes. The pin then leaves that net in the routing
+# copy of a new session, which make starts. Markers left between a new wire and a frozen one do not
 # clear while the frozen wire cannot move (five at the depth macro pins after
 # 79 hold cells, for 20 iterations), so the frozen nets named in the markers
 # are released with their guides and routed again, if the window holds every
@@ -397,37 +397,53 @@ set route_args [list -output_drc $drc_report -verbose 1]
 if {[rast::setting RAST_ECO_ROUTE_ITERATIONS] ne ""} {
     lappend route_args -droute_end_iter $::env(RAST_ECO_ROUTE_ITERATIONS)
 }
+# Pins of frozen nets that stopped an earlier session with DRT-1231. A
+# frozen net's wire is already on the pin, so the pin leaves the net in this
+# copy only and the wire stays as a fixed neighbour.
+set cut_file $::env(RAST_ECO_ROUTE).cut
+if {[file exists $cut_file]} {
+    set channel [open $cut_file]
+    set cut_pins [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach pin_name $cut_pins {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "eco $corner: pin $pin_name of $cut_file is not in the block"
+        }
+        $iterm disconnect
+        eco::note "$pin_name left out of this copy, the wire of its net stays"
+    }
+}
+
 set releases 0
-set access_retries 0
 while {1} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set log [utl::teeStringEnd]
     if {$failed} {
+        # The router is not run again in this session, because after
+        # DRT-1231 a second detailed_route stalled at 803 markers for 16
+        # iterations, where a new session with the pin left out reached 0 in
+        # four (run P20, on M20's fast round). The pins are written
+        # down and the session ends with status 3, for make to start another.
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-        if {![string match *DRT-1231* $message] || ![llength $pins] || [incr access_retries] >= 3} {
+        if {![string match *DRT-1231* $message] || ![llength $pins]} {
             error "detailed routing failed: $message"
         }
+        set channel [open $cut_file a]
         foreach {- pin_name} $pins {
             set iterm [$block findITerm $pin_name]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 error "detailed routing failed at $pin_name, which has no net"
             }
-            set net [$iterm getNet]
-            set name [$net getName]
-            # A frozen net's wire is already on the pin, so the pin leaves the
-            # net in this copy only and the wire stays as a fixed neighbour.
-            # Released for rerouting, such a net stayed unrouted (run M20, a
-            # scan enable net).
-            if {![dict exists $routing $name]} {
-                $iterm disconnect
-                eco::note "$pin_name left out of this copy after DRT-1231, the wire of $name stays"
-                continue
+            if {[dict exists $routing [[$iterm getNet] getName]]} {
+                error "detailed routing failed: $pin_name of a changed net has no access point"
             }
-            eco::release $net
-            eco::note "wire of $name destroyed after DRT-1231 at $pin_name"
+            puts $channel $pin_name
+            eco::note "$pin_name has no access point, the routing starts again without it"
         }
-        continue
+        close $channel
+        exit 3
     }
     set violations [drt::detailed_route_num_drvs]
     if {$violations == 0} {

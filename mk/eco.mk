@@ -83,7 +83,9 @@ $(ECO_STAMPS)/eco.hash: $(ECO_STAMPS)/eco_input.done FORCE
 # Each round reads the previous one's database. A round with nothing to
 # repair copies it unchanged, and the next round reuses its parasitics. A
 # round that cannot finish clean stops the stage, and so does a result that
-# misses the setup floor at SS or the hold margin at FF on its own wires.
+# misses the setup floor at SS or the hold margin at FF on its own wires. A
+# routing session that ends on a pin without access point (status 3) is
+# followed by another, up to four in a round.
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco_input.done $(ECO_STAMPS)/eco.hash
 	@mkdir -p $(ECO_WORK)
 	@rm -f $(ECO_WORK)/eco_*.odb $(ECO_WORK)/eco_*.result $(ECO_WORK)/eco_*.spef $(ECO_WORK)/eco_*.route
@@ -108,12 +110,17 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco_input.done $(ECO_STAMPS)/eco.hash
 		status=$$?; \
 		grep -E '^eco |RSZ-00(32|64)' $(ECO_WORK)/eco_$$corner.log || true; \
 		if [ $$status -eq 0 ] && [ -s $(ECO_WORK)/eco_$$corner.route ]; then \
-			$(ECO_ENV) RAST_ECO_IN=$(ECO_WORK)/eco_$${corner}_unrouted.odb RAST_ECO_CORNER=$$corner \
-				RAST_ECO_ROUTE=$(ECO_WORK)/eco_$$corner.route \
-				RAST_ECO_OUT=$(ECO_WORK)/eco_$$corner.odb RAST_ECO_RESULT=$(ECO_WORK)/eco_$$corner.result \
-				$(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_WORK)/eco_$${corner}_route.log 2>&1; \
-			status=$$?; \
-			grep -E '^eco |DRT-0199' $(ECO_WORK)/eco_$${corner}_route.log || true; \
+			rm -f $(ECO_WORK)/eco_$$corner.route.cut $(ECO_WORK)/eco_$${corner}_route.log; \
+			for session in 1 2 3 4; do \
+				$(ECO_ENV) RAST_ECO_IN=$(ECO_WORK)/eco_$${corner}_unrouted.odb RAST_ECO_CORNER=$$corner \
+					RAST_ECO_ROUTE=$(ECO_WORK)/eco_$$corner.route \
+					RAST_ECO_OUT=$(ECO_WORK)/eco_$$corner.odb RAST_ECO_RESULT=$(ECO_WORK)/eco_$$corner.result \
+					$(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_WORK)/eco_$${corner}_route_$$session.log 2>&1; \
+				status=$$?; \
+				cat $(ECO_WORK)/eco_$${corner}_route_$$session.log >> $(ECO_WORK)/eco_$${corner}_route.log; \
+				grep -E '^eco |DRT-0199' $(ECO_WORK)/eco_$${corner}_route_$$session.log || true; \
+				[ $$status -eq 3 ] || break; \
+			done; \
 		fi; \
 		if [ $$status -ne 0 ] || [ ! -s $(ECO_WORK)/eco_$$corner.result ] || [ ! -s $(ECO_WORK)/eco_$$corner.odb ]; then \
 			echo "eco: $$corner round failed (exit $$status), see $(ECO_WORK)/eco_$$corner*.log"; exit 1; \
