@@ -499,8 +499,8 @@ missing, so every net of the free tree is a candidate. A candidate's cost is
 its arrival error plus 0.1 ps for each micron from the macro to the net's
 nearest pin. The wire to a far tap changes the buffer's delay, so four rounds
 each try a new tap for every macro and the macro keeps the one that came
-nearest the target. The early macro clock covers the macros' 50 ps input hold
-at every corner, in place of about four hold buffers on each of the 1,152
+nearest the target. The early macro clock covers the macros' input hold
+(50 ps, 55 ps with the derate) at every corner, in place of about four hold buffers on each of the 1,152
 macro inputs, and the offset counts inside the 80 ps skew.
 
 Skew over all sinks is the latest flip-flop less the earliest macro, so the
@@ -533,7 +533,11 @@ it keeps 6 ps of hold at FF, because a top level that times the block flat
 reads hold inside it 4 to 6 ps worse than the block alone. It repairs to
 7 ps, since wires routed again beside its new cells move hold at other
 endpoints a little, and it fails when its result has less than 6 ps of hold
-at FF or 10 ps of setup at SS. A new cell can land under other nets' M1 to
+at FF or 10 ps of setup at SS. Setup at SS is likewise taken to 11 ps:
+``repair_timing`` repairs to 0 ps, and the logic cells of every path still
+under 11 ps then go to SLVT, which needs no new wire. Buffering above 0 ps
+failed on the raster setup's operand select, a tree of 67 loads on one
+buffer, with RSZ-0074 (run P20). A new cell can land under other nets' M1 to
 M3 wires, which leaves its pins no clean access, so those signal wires are
 routed again with the changed nets.
 

@@ -592,3 +592,93 @@ so they are estimates.
      -
      - 16,975
      - :doc:`m19_release_1_3`
+   * - S14
+     - df900fb (``l2_last`` gate and one-cycle type-4 load), five versions
+       of the input unit's text
+     - synthesis and floorplan: 56.37% with the take condition in a named
+       wire, 55.97% written inline (committed), ``check-outline`` clean;
+       bench 15 of 15, both new checks fail on 71b159b
+     -
+     -
+     -
+     -
+     -
+     - 51,156 synthesized
+     - 16,975
+     - :doc:`m20_release_1_3`
+   * - T14
+     - 77d6f0f constraints on the placed S14 netlist
+     - CI placement check in shift: 7,341 unconstrained endpoints on the
+       previous constraints, clean on the new ones in every mode
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16,975
+     - :doc:`m20_release_1_3`
+   * - M20
+     - 6ab635c, clean checkout
+     - ECO stage, stopped: setup -15.6 ps at SS on the extracted wires,
+       +6.2 ps after ``repair_timing``, and the slow round's routing left a
+       released scan enable net unrouted
+     - -15.6 (func SS, extracted, before the ECO)
+     -
+     - +6.7 (flow SS, extracted)
+     - 0
+     - 0 (router)
+     -
+     - 16,975
+     - :doc:`m20_release_1_3`
+   * - M21
+     - 408e77e, clean checkout, 6 threads
+     - stopped in detailed routing; a probe of its ECO setup margin on M20's
+       database stopped in ``repair_timing`` with RSZ-0074
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16,975
+     - :doc:`m20_release_1_3`
+   * - M22
+     - 03426e9, then 0021ab3, clean checkout
+     - two starts, each stopped in the flow once a probe (P20) showed the
+       next fault of the ECO stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16,975
+     - :doc:`m20_release_1_3`
+   * - P20
+     - ECO stage of 03426e9 to this commit's, by hand on M20's routed
+       database
+     - slow round: 13 SLVT swaps, +11.9 ps at SS, 41 nets at 0 violations;
+       fast round: 57 hold cells, 493 nets, stalled at 803 markers after a
+       second router call in one session, 0 in a new session; closing check
+       misses the 10 ps setup floor
+     - -19.4 (flow SS, extracted, closing check)
+     -
+     - +6.8 (flow FF, extracted)
+     -
+     - 0 (router)
+     -
+     - 16,975
+     - :doc:`m20_release_1_3`
+   * - M23
+     - c566c69, clean checkout
+     - ECO fast round, stopped after DRT-1231 (the stall of P20); the slow
+       round passed with 3 cells and 41 nets at 0 violations
+     -
+     -
+     -
+     - 0
+     - 0 (router, slow round)
+     -
+     - 16,975
+     - :doc:`m20_release_1_3`

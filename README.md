@@ -15,7 +15,7 @@ macros, with one flag flip-flop per word so that a new tile needs no clear.
 
 | Release | Commit | Signed off by | What it is |
 |---|---|---|---|
-| 1.3 | in progress, flow of b49a9f6 | run M19, not finished | 1.2.1's function in the RTL, on new base layers with margins for the top level |
+| 1.3 | in progress | not signed off | 1.2.1's function in the RTL with two mends, on new base layers with margins for the top level |
 | 1.2.1 | b9ee594, records from the next commit | run M17 | 1.2 with one functional change made in metal only |
 | 1.2 | ce15e05, records from e11e9d3 | run M15, again in M17 | 1.1 with spare cells |
 | 1.1 | 62c07c8, record from 05628c1 | run M11 | 1.0 in a die 15.8% smaller |
@@ -106,108 +106,118 @@ typical-only view and are estimates.
 Release 1.3 puts 1.2.1's function into the RTL and rebuilds the block on new
 base layers, at 1.1's outline, pins, pin order, M9 straps and chain pin
 offsets, so that a 1.3 instance drops into the column in place of 1.2.1. It
-gives the top level the margins that 1.2.1 left too small:
+gives the top level the margins that 1.2.1 left too small, and it mends two
+RTL faults and two holes in the constraints:
 
 - Hold at FF: the ECO stage repairs every endpoint below 6 ps at FF (to
   7 ps), and its closing check on the extracted result fails below 6 ps of
-  hold at FF or 10 ps of setup at SS. The sign-off configuration has goals on
-  both. Macro inputs are repaired at global routing against 10 ps more.
+  hold at FF or 10 ps of setup at SS. Setup at SS is taken to 11 ps, by
+  `repair_timing` to 0 ps and then by SLVT swaps on the paths still below.
+  The sign-off configuration has goals on hold and setup.
 - Static IR drop: every rail end at the macro keep-outs gets an M5 pair, and
   M8 is at 10.8 um. With M17's sign-off powers on M17's layout the
   regenerated grid drops 1.10% on VSS and 0.88% on VDD, against 1.95% and
   1.45% (run H13).
-- Clock: the macro taps are aimed from the latest flip-flop, and the ECO
-  stage slows a tap more than 3 ps early by drive as well as Vt, which
-  bounds the skew at SS near 75 ps.
-- The reserved tiler pins get ordinary port buffers, the 30-cell spare group
-  stays as free spares, and the 1.2.1 metal-fix stage has left the tree.
-- `compare-models` compares the rising and the falling edge of every port
-  path, and `make signoff` runs every step and lists each one that fails.
+- Clock: the macro taps are aimed from the latest flip-flop and trimmed by
+  drive as well as Vt, and a flip-flop far from its leaf buffer moves to the
+  nearest leaf of its tree.
+- `l2_last` is gated with the synchronized reset, so that it reads 0
+  whenever `l2_valid` is low, and a type-4 triangle's edges and plane load
+  in one cycle, so that a triangle of one quad takes three cycles of either
+  type. The bench checks both, and both checks fail on the RTL before.
+- The shift constraints hold the scan flip-flops' SE pins at 1 rather than
+  `scan_en`, so that every register behind a clock gate is timed in shift,
+  and the CI placement check runs its unconstrained-endpoint check in shift
+  again. The macro derate covers the setup and hold checks too (55 ps).
+- The reserved tiler pins get ordinary port buffers, and the scripts and
+  patches of 1.2.1's metal-only change stay in `eco/1.2.1/`, outside the
+  build and CI. They run at b9ee594.
 
-The tree at b49a9f6 builds 1.3. Run M19 took it from a clean checkout
-through detailed routing at 4f3b0a9 and, with two fixes to the ECO stage,
-continued in the same build at b49a9f6 (run record M19). Its sign-off
-command gave `SIGNOFF FAIL` with 27 checks passed and one failed:
-
-| Item | 1.2.1 (M17) | M19 |
-|---|---|---|
-| Setup WNS at SS (goal +10 ps) | +14.9 ps | +16.2 ps |
-| Hold WNS at FF / TT / SS, every mode (goal +6 ps at FF) | +1.0 / +12.0 / +24.7 ps | +7.0 / +14.3 / +27.4 ps |
-| Static IR drop, VSS / VDD (target 1.5%) | 1.95% / 1.45% | 1.10% / 0.89% |
-| Worst rail at the depth wall's east edge, VSS | 13.7 mV | 4.5 mV |
-| Hold buffers at global routing, ECO hold cells | 2,051, 5 | 1,841, 56 |
-| Port skew at SS | 31.7 ps | 28.2 ps |
-| Worst clock slew at TT (limit 60 ps) | 57.3 ps | 133.0 ps at one pin |
-| Synthesized, placed cells | 51,484, 55,514 | 50,798, 54,757 |
-
-The failure is `clocks`: the tree builder put `u_blend/port_beat[143]`,
-which sits at the south end of the color link's port registers, on a leaf
-of the gated `u_blend/port_clk` tree whose buffer stands 107 um away. The
-tree stage now moves a flip-flop farther than 30 um from its leaf buffer to
-the nearest leaf of its tree (bf2b9c9). Run C13 repeated M19's tree stage
-with it and moved six sinks, that one to a leaf 5.5 um away; the rest of
-the flow has not run on it. In M19 every own check that had run when the
-work was landed passed with its fault, from `elab-lanes` to
-`clock-report`, which gave 70.2 / 56.2 / 54.9 ps of skew at SS / TT / FF
-(target 78 ps at SS) and 288.3 ps of insertion at SS. 1.3 is not released
-yet. It needs one uninterrupted `make signoff` of the landed commit from a
-clean checkout, with `SIGNOFF PASS` and every own check passing, and the
-record that it writes.
+1.3 is not released yet. The netlist fills the core to 55.97%
+(`check-outline` clean, run S14). Release run M20, one `make signoff` of
+6ab635c from a clean checkout, reached the ECO stage with no overflow and
++6.36 ps of setup at global routing, but the extracted wires read -15.6 ps
+at SS on the raster setup's operand select, and the stage then stopped in
+its own routing. The stage was mended in turn, each fault shown by a probe
+of the stage on M20's routed database (run P20; the flow up to detailed
+routing is the same in M20 to M23). Run M23 (c566c69) passed the slow
+round, 3 cells and 41 nets at 0 router violations with setup at SS at
++11.9 ps after 13 SLVT swaps, and was stopped in its fast round after a pin
+without access point (DRT-1231), because the probe had shown that a second
+router call in one session stalls there at 803 markers, while a new session
+with the pin left out reached 0 in four iterations. The stage now starts
+such a new session. On that probe's result, with both rounds routed clean,
+the closing check read -19.4 ps of setup at SS on the same paths (hold at
+FF +6.8 ps), because the slow round judged its swaps on the wires from
+before its own routing, and the select tree's nets that it routed again
+came out slower. The ECO stage alone does not close these paths, so the
+next step is upstream: the select register's fanout, or the 60 ps by which
+the setup stage's clock gate leads it (run record S14 to M23). After that,
+one uninterrupted `make signoff` of the landed commit from a clean checkout
+must give `SIGNOFF PASS` with every own check passing.
 
 ## RTL freeze
 
 The RTL is frozen at commit 155e26d, the raster redesign of release 1.1.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Release 1.3 changes the input unit after the freeze, because the released
-function is 1.2.1's and a release with new base layers carries it in its
-RTL. A beat with any of `tiler_data[255:239]` set raises the input error,
-exactly as the metal fix of 1.2.1 did. The check sits in a module of its own
-(`rast_input_reserved`). Written inline it left the input unit at 1.2's size
-but changed how ABC mapped several unchanged units, and the netlist came to
-51,492 cells and 56.25% of the core, over the 56% outline limit. With the
-module it is 50,806 cells and 55.68%.
+Release 1.3 changes the RTL after the freeze for three reasons, each with a
+bench check that fails on the RTL before it:
+
+- The released function is 1.2.1's, so a beat with any of
+  `tiler_data[255:239]` set raises the input error in the RTL, exactly as
+  the metal fix of 1.2.1 did. The check sits in a module of its own
+  (`rast_input_reserved`).
+- `l2_last` is gated with the synchronized reset like `l2_valid`, because
+  it must read 0 whenever `l2_valid` is low.
+- The input unit loads a type-4 triangle's edges and plane in one cycle, so
+  that a triangle of one quad takes three cycles of either type.
+
+The netlist's size depends on how ABC happens to map units that did not
+change. The same input-unit logic written with its take condition in a
+named wire took the raster's sample stage from 734 to 863 um2 and the frozen
+netlist to 56.37% of the core; written inline it gives 51,156 cells and
+55.97%, 5.4 um2 under the limit (run S14).
 
 ## What is closed and what is open
 
 Closed for release 1.2.1: every check of `signoff run` and every own check
 with its fault demonstration, in run M17.
 
-Closed on the 1.3 tree: the locked bench on the 1.3 RTL (15 of 15), the
-mutants over every module (30 of 30, and 18 of 20 in control), the CI items
-with the floorplan check and its fault, and `check-outline` at 55.68% (run
-S13). The new `compare-models` passes on M17's views with each edge within
-0.4 ps, and its fault is named on one edge only. The ECO stage's closing
-check failed as it must on run P13b's result (5.94 ps of hold at FF).
+Closed on the 1.3 tree: the bench on the 1.3 RTL (15 of 15, with the new
+checks of `l2_last` and of the triangle rate, which fail on the RTL before),
+the mutants over every module (30 of 30, and 18 of 20 in control), coverage,
+the CI items with the placement check in all four modes and the floorplan
+check with its fault, and `check-outline` at 55.97% (runs S14 and T14).
 
 Open:
 
-- Release 1.3 is not signed off. In run M19 the hold and setup goals in
-  `signoff/moraine_rast.toml` (`hold_slack_ns` at least 0.006 ns,
-  `setup_slack_ns` at least 0.010 ns) and the IR target of 1.5% per rail
-  were met, but `clocks` failed on the slew at one flip-flop's clock pin,
-  whose leaf buffer was 107 um away. The tree-stage fix for it has run only
-  through the tree stage (run C13). `clock-report` gave 70.2 ps of skew at
-  SS in M19. `make signoff` from a
-  clean checkout must run in one piece, which takes longer than M17's
-  2 h 16 min because the ECO stage routes more (66 minutes in M19).
+- Release 1.3 is not signed off, and its sign-off figures do not exist yet.
+  The shift and macro-derate constraints have run only through the CI
+  placement check and, in probes, on M20's routed database (hold at FF in
+  shift the same as in the functional mode there).
+- The outline has 5.4 um2 left under 56% with the 1.3 netlist, and any RTL
+  change can move the fill by a few tenths of a percent either way through
+  ABC's mapping of unchanged units.
+- The raster setup's operand select (`second_pass`) ends in one buffer
+  driving 67 loads, and the flip-flops that it feeds are clocked about
+  60 ps before it, so that path went from +6.4 ps at global routing to
+  -15.6 ps on the extracted wires in M20, and to -19.4 ps after the ECO
+  stage in probe P20. This is the open timing fault of 1.3.
 - The ECO stage routes in windows, and once the hold round puts cells
-  across the die, the windows cover the whole die and the first iterations
-  take about 12 minutes at 4 threads. In M19 the fast round routed 487 nets
-  for 56 hold cells, 375 of them signal nets whose M1 to M3 wires pass over
-  a new cell, in 32 minutes to 0 violations. The stage is correct but slow.
+  across the die, the windows cover the whole die. In the probe of M20's
+  fast round, 57 hold cells took 493 nets to route.
 - Mutants 96 and 103 survive 1.3's draw, as they did 1.2's, and are listed
   in `signoff/pending` with their causes. Mutant 103 cannot change any
   port, and mutant 96 only acts at 8 lanes, while mutants are drawn at 2.
   Mutant 10 of 1.2.1's draw (the stencil read mask's reset value) is not in
   1.3's draw, and the weakness it showed stands, since no port can show
   that reset value. It is listed too.
-- The netlist's size depends on how ABC happens to map units that did not
-  change. The reserved-bit check written inline in the input unit left that
-  unit at 1.2's size and still took the netlist from 50,928 to 51,492 cells,
-  over the outline's 56%. In a module of its own it gives 50,806 cells. A
-  later RTL change can move the fill by a few tenths of a percent either
-  way.
+- The new bench checks sample `l2_last` at the falling clock edge like the
+  other outputs, and the rate check times fully covered quads only, each on
+  a quad of its own. While the case with the quad-63 beat refused holds
+  `l2_ready` low into the reset, that one case does not show that nothing
+  transfers in reset with `l2_ready` high; the other reset cases do.
 - The model comparison checks the rising and the falling edge of every port
   path separately, but the output tables are sampled from the same extracted
   timing that the comparison reads (run L8).
@@ -234,14 +244,15 @@ every mode, `signoff run --early` on the placed database, and the floorplan
 check on the detailed placement, which is also shown to fail on a damaged
 copy.
 
-`make signoff` builds the block from a clean checkout to GDS (the ECO stage
-at 4 threads, the rest at 8), runs `signoff run signoff/moraine_rast.toml
+`make signoff` builds the block from a clean checkout to GDS at 8 threads
+(`NUM_CORES`, which the ECO stage follows), runs `signoff run signoff/moraine_rast.toml
 --record`, writes the hand-off views and the release record
 (`runs/release_1_3/`), and runs the project's own checks, each with the
 demonstration that it fails on a damaged input. Every step runs even when
 one before it failed, and the target ends with the list of the steps that
-failed. Run M17 (release 1.2.1) took 2 h 16 min, and the 1.3 flow, whose ECO
-stage routes more, will take longer. The own checks:
+failed. Run M17 (release 1.2.1) took 2 h 16 min. The 1.3 flow reached the
+ECO stage after about 70 minutes in run M20, and its ECO stage routes more.
+The own checks:
 
 | Target | Check |
 |---|---|
@@ -264,8 +275,9 @@ Other targets: `make ir-estimate` and `hold-classes` (floorplan estimates),
 `views`, `bench` and `readme-picture`. Build output goes to `build/`. The
 ECO stage (`make eco`) sits between detailed routing and fill. It trims the
 macro clock taps at SS, repairs what still fails on the extracted database
-(hold at FF to 7 ps, so that at least 6 ps remain), one corner a session, legalizes only the cells
-that it changes and routes only their nets, and passes the database through
+(setup at SS to 11 ps, with SLVT swaps beyond what `repair_timing` reaches,
+and hold at FF to 7 ps, so that at least 10 and 6 ps remain), one corner a
+session, legalizes only the cells that it changes and routes only their nets, and passes the database through
 when nothing fails. It ends with a check of its result on the extracted
 wires, setup at SS against 10 ps and hold at FF against 6 ps, and fails
 below either. `python3 scripts/ir_walls.py` prints the drop of each rail
