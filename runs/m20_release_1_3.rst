@@ -265,3 +265,11 @@ floorplan read 56.15%, over the limit:
    fill   51319 standard cells 6964.1 um2 + 8 macros 2247.2 um2 over core 16405.3 um2 = 0.5615 (limit 0.56, frozen netlist with scan twins)
 
 That version is not in the tree. The clock-gate tap has not been tried.
+
+The sign-off command of M20 ran with ``--record`` after its ECO stage had
+failed, so it judged the RTL and the synthesized netlist only (``SIGNOFF
+FAIL``, 6 passed) and rewrote the ``moraine_rast`` rows of
+``runs/signoff.csv`` with what it measured: 128, 177 and 177 cycles from the
+bench and 51,148 synthesized cells. Those are the rows committed. M19's
+layout figures in the rows they replaced belong to a run that was not a
+release run either. No later run reached the sign-off command.

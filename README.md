@@ -146,7 +146,9 @@ round, 3 cells and 41 nets at 0 router violations with setup at SS at
 without access point (DRT-1231), because the probe had shown that a second
 router call in one session stalls there at 803 markers, while a new session
 with the pin left out reached 0 in four iterations. The stage now starts
-such a new session. On that probe's result, with both rounds routed clean,
+such a new session. The `moraine_rast` rows of `runs/signoff.csv` are M20's
+`--record`, written after its ECO stage failed, so they hold the bench
+figures and the synthesized cell count only. On that probe's result, with both rounds routed clean,
 the closing check read -19.4 ps of setup at SS on the same paths (hold at
 FF +6.8 ps), because the slow round judged its swaps on the wires from
 before its own routing, and the select tree's nets that it routed again
