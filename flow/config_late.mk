@@ -24,6 +24,10 @@ export RAST_MACRO_CLOCK_TREE_LEAD = 63
 # A flip-flop farther than this (um) from its leaf buffer moves to the
 # nearest leaf of its tree
 export RAST_CLOCK_SINK_REACH = 30
+# The raster setup's pass flip-flop launches onto 756 operand selects, and
+# is clocked this far (ps) ahead of its leaf
+export RAST_CLOCK_EARLY_SINKS = u_raster/u_setup/second_pass
+export RAST_CLOCK_EARLY_LEAD = 35
 # Taps are searched among tree nets with a pin within this distance (um),
 # and a tap's cost counts 0.1 ps a micron. The free tree's nets come in steps
 # of a buffer stage, and within 120 um two macros of run M9's first tree

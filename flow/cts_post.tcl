@@ -52,6 +52,7 @@ set ::clock_tree_built 1
 source $::env(RAST_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_worst_slack -max
 
 # Latest clock arrival (ps) at a pin, over the corners. Timing must be
 # up to date, since the path iterator does not start a search.
@@ -81,27 +82,6 @@ proc rast::pin_xy {iterm} {
     }
     return [list $x $y]
 }
-
-# Flop arrivals
-report_worst_slack -max
-set flop_arrivals {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $rast::macro_master} {
-        continue
-    }
-    set arrival [rast::arrival [get_full_name $pin]]
-    if {$arrival eq ""} {
-        utl::error FLW 932 "[get_full_name $pin] has no clock arrival"
-    }
-    lappend flop_arrivals $arrival
-}
-set flop_count [llength $flop_arrivals]
-set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / $flop_count}]
-set flop_latest [tcl::mathfunc::max {*}$flop_arrivals]
-set lead [rast::setting RAST_MACRO_CLOCK_TREE_LEAD [rast::setting RAST_MACRO_CLOCK_LEAD 72]]
-set target [expr {$flop_latest - $lead}]
-utl::info FLW 933 [format "%d flops, clock arrival mean %.1f ps, latest %.1f ps, macro target %.1f ps" \
-    $flop_count $flop_mean $flop_latest $target]
 
 # Nets of the free tree, reached from the clock port through buffers only.
 # A tap behind a clock gate would stop the macro's clock with the gate.
@@ -151,14 +131,6 @@ foreach net $free_nets {
 }
 utl::info FLW 934 "[llength $taps] nets of the tree can serve as taps"
 
-# Each macro gets a buffer beside its clock pins, since the two pins load a
-# net with 50 fF. The buffer's input goes on the free net, driven from near
-# the macro, whose loads see the target arrival less the buffer's own delay.
-# Two more rounds correct that delay for each macro from its measured value.
-set reach [rast::dbu_of [rast::setting RAST_MACRO_CLOCK_REACH 30]]
-set halo [rast::dbu_of [expr {[rast::setting RAST_HALO_PINS 2] + 0.5}]]
-set tap_master [[ord::get_db] findMaster [rast::setting RAST_MACRO_CLOCK_BUFFER BUFx12_ASAP7_75t_SL]]
-
 # A tap's cost is its arrival error plus 0.1 ps a micron of distance, so
 # that of two taps with about the right arrival the nearer one wins. The
 # distance is taken to the net's nearest pin, not to its driver, because a
@@ -187,6 +159,66 @@ proc rast::choose_tap {taps x y reach wanted {tried {}}} {
     }
     return $best
 }
+
+# Early launch
+# The raster setup's pass flip-flop selects 756 operand bits through about
+# 150 ps of buffers, and the start registers that it feeds sit behind the
+# setup gate, on a branch that leaves the free tree at the clock port. The
+# 5% derate then falls on both clock paths whole. In run M20 these paths
+# missed setup at SS by 15.6 ps on extracted wires. Each flip-flop named in
+# RAST_CLOCK_EARLY_SINKS moves to the free net within its leaf's reach whose
+# loads see the clock about RAST_CLOCK_EARLY_LEAD ps before its own pin. It
+# stays between the macro taps and the latest flop, so skew does not grow.
+set early_lead [rast::setting RAST_CLOCK_EARLY_LEAD 0]
+foreach name [rast::setting RAST_CLOCK_EARLY_SINKS {}] {
+    set cells [get_cells -quiet "${name}\$*"]
+    if {[llength $cells] != 1 || ![rast::is_scan_flop [set inst [$block findInst [get_full_name $cells]]]]} {
+        utl::error FLW 946 "RAST_CLOCK_EARLY_SINKS names $name, which is not one scan flip-flop"
+    }
+    set iterm [$inst findITerm CLK]
+    set arrival [rast::arrival "[$inst getName]/CLK"]
+    lassign [$inst getLocation] x y
+    set tap [rast::choose_tap $taps $x $y $sink_reach [expr {$arrival - $early_lead}] [list [$iterm getNet]]]
+    if {$tap eq ""} {
+        utl::error FLW 947 "no free clock net near [$inst getName]"
+    }
+    lassign $tap net tap_arrival
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 948 [format "%s moved from %s (%.1f ps) to %s, whose loads see %.1f ps" \
+        [$inst getName] [$old_net getName] $arrival [$net getName] $tap_arrival]
+}
+estimate_parasitics -placement
+
+# Flop arrivals
+report_worst_slack -max
+set flop_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $rast::macro_master} {
+        continue
+    }
+    set arrival [rast::arrival [get_full_name $pin]]
+    if {$arrival eq ""} {
+        utl::error FLW 932 "[get_full_name $pin] has no clock arrival"
+    }
+    lappend flop_arrivals $arrival
+}
+set flop_count [llength $flop_arrivals]
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / $flop_count}]
+set flop_latest [tcl::mathfunc::max {*}$flop_arrivals]
+set lead [rast::setting RAST_MACRO_CLOCK_TREE_LEAD [rast::setting RAST_MACRO_CLOCK_LEAD 72]]
+set target [expr {$flop_latest - $lead}]
+utl::info FLW 933 [format "%d flops, clock arrival mean %.1f ps, latest %.1f ps, macro target %.1f ps" \
+    $flop_count $flop_mean $flop_latest $target]
+
+# Each macro gets a buffer beside its clock pins, since the two pins load a
+# net with 50 fF. The buffer's input goes on the free net, driven from near
+# the macro, whose loads see the target arrival less the buffer's own delay.
+# Two more rounds correct that delay for each macro from its measured value.
+set reach [rast::dbu_of [rast::setting RAST_MACRO_CLOCK_REACH 30]]
+set halo [rast::dbu_of [expr {[rast::setting RAST_HALO_PINS 2] + 0.5}]]
+set tap_master [[ord::get_db] findMaster [rast::setting RAST_MACRO_CLOCK_BUFFER BUFx12_ASAP7_75t_SL]]
 
 set macros {}
 foreach unit {u_depth u_blend} {
