@@ -3,16 +3,68 @@ source $::env(RAST_FLOW_DIR)/rast.tcl
 
 set block [rast::block]
 
-# Far sinks
-# The tree builder can leave a flip-flop on a leaf far from it: in run M19
-# u_blend/port_beat[143] hung on a port_clk leaf 107 um away, with 133 ps
-# of clock slew at TT, while three leaves of the same tree stood within
-# 5 um. A sink farther than RAST_CLOCK_SINK_REACH from its leaf buffer moves
-# to the nearest leaf of the same tree.
+# Far leaf buffers
+# The tree builder can leave a leaf buffer at its branch point, away from
+# the flip-flops that it drives: in run M24 clkbuf_4_15__f of the raster
+# sample stage's gated tree stood 57 um from the middle of its 15 flops,
+# and 25 flops saw up to 77 ps of clock slew at TT. A leaf buffer farther
+# than RAST_CLOCK_SINK_REACH from the middle of its flip-flops moves there,
+# and is legalized with the macro clock taps.
 set sink_reach [rast::dbu_of [rast::setting RAST_CLOCK_SINK_REACH 30]]
-set leaves [dict create]
+set moved_buffers 0
+set flop_leaves [dict create]
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> root]} {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    if {[llength [lsearch -all -inline -not [lmap inst $sinks {rast::is_scan_flop $inst}] 1]] > 0} {
+        continue
+    }
+    dict set flop_leaves $net 1
+    set sum_x 0
+    set sum_y 0
+    foreach inst $sinks {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set middle_x [expr {$sum_x / [llength $sinks]}]
+    set middle_y [expr {$sum_y / [llength $sinks]}]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance <= $sink_reach} {
+        continue
+    }
+    $driver setLocation $middle_x $middle_y
+    incr moved_buffers
+    utl::info FLW 949 [format "%s moved %.1f um to the middle of its %d flops" \
+        [$driver getName] [rast::microns $distance] [llength $sinks]]
+}
+utl::info FLW 950 "$moved_buffers leaf buffers moved to their flops"
+
+# Far sinks
+# The tree builder can also leave one flip-flop on a leaf far from it: in
+# run M19 u_blend/port_beat[143] hung on a port_clk leaf 107 um away, with
+# 133 ps of clock slew at TT, while three leaves of the same tree stood
+# within 5 um. A sink farther than RAST_CLOCK_SINK_REACH from its leaf
+# buffer moves to the nearest leaf of the same tree. A leaf drives flip-flops
+# alone, and is named clknet_leaf_N_ROOT, or clknet_L_N__leaf_ROOT where a
+# branch of the tree ends at level L.
+set leaves [dict create]
+foreach net [dict keys $flop_leaves] {
+    if {![regexp {^clknet_(?:leaf_[0-9]+|[0-9_]+_leaf)_(.*)$} [$net getName] -> root]} {
         continue
     }
     foreach iterm [$net getITerms] {
