@@ -3,13 +3,24 @@ source $::env(RAST_FLOW_DIR)/rast.tcl
 
 set block [rast::block]
 
+# A dummy load of the clock tree drives nothing
+proc rast::is_dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Far leaf buffers
 # The tree builder can leave a leaf buffer at its branch point, away from
 # the flip-flops that it drives: in run M24 clkbuf_4_15__f of the raster
 # sample stage's gated tree stood 57 um from the middle of its 15 flops,
 # and 25 flops saw up to 77 ps of clock slew at TT. A leaf buffer farther
 # than RAST_CLOCK_SINK_REACH from the middle of its flip-flops moves there,
-# and is legalized with the macro clock taps.
+# with the dummy loads that the builder hung on it, and is legalized with
+# the macro clock taps.
 set sink_reach [rast::dbu_of [rast::setting RAST_CLOCK_SINK_REACH 30]]
 set moved_buffers 0
 set flop_leaves [dict create]
@@ -19,17 +30,23 @@ foreach net [$block getNets] {
     }
     set driver ""
     set sinks {}
+    set dummies {}
+    set other 0
     foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            lappend sinks [$iterm getInst]
+            set driver $inst
+        } elseif {![$iterm isInputSignal]} {
+            continue
+        } elseif {[rast::is_scan_flop $inst]} {
+            lappend sinks $inst
+        } elseif {[rast::is_dummy_load $inst]} {
+            lappend dummies $inst
+        } else {
+            incr other
         }
     }
-    if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
-        continue
-    }
-    if {[llength [lsearch -all -inline -not [lmap inst $sinks {rast::is_scan_flop $inst}] 1]] > 0} {
+    if {$driver eq "" || [llength $sinks] == 0 || $other > 0 || ![string match BUF* [[$driver getMaster] getName]]} {
         continue
     }
     dict set flop_leaves $net 1
@@ -47,7 +64,9 @@ foreach net [$block getNets] {
     if {$distance <= $sink_reach} {
         continue
     }
-    $driver setLocation $middle_x $middle_y
+    foreach inst [list $driver {*}$dummies] {
+        $inst setLocation $middle_x $middle_y
+    }
     incr moved_buffers
     utl::info FLW 949 [format "%s moved %.1f um to the middle of its %d flops" \
         [$driver getName] [rast::microns $distance] [llength $sinks]]
@@ -59,9 +78,9 @@ utl::info FLW 950 "$moved_buffers leaf buffers moved to their flops"
 # run M19 u_blend/port_beat[143] hung on a port_clk leaf 107 um away, with
 # 133 ps of clock slew at TT, while three leaves of the same tree stood
 # within 5 um. A sink farther than RAST_CLOCK_SINK_REACH from its leaf
-# buffer moves to the nearest leaf of the same tree. A leaf drives flip-flops
-# alone, and is named clknet_leaf_N_ROOT, or clknet_L_N__leaf_ROOT where a
-# branch of the tree ends at level L.
+# buffer moves to the nearest leaf of the same tree. A leaf drives only
+# flip-flops and dummy loads, and is named clknet_leaf_N_ROOT, or
+# clknet_L_N__leaf_ROOT where a branch of the tree ends at level L.
 set leaves [dict create]
 foreach net [dict keys $flop_leaves] {
     if {![regexp {^clknet_(?:leaf_[0-9]+|[0-9_]+_leaf)_(.*)$} [$net getName] -> root]} {
