@@ -490,6 +490,18 @@ tree of their own, and the builder delays the free register tree to match
 the branches behind them. At full weight that delay overshot by about 30 ps,
 so it is taken at 70%.
 
+The builder places some leaf buffers at their branch points rather than
+beside their flip-flops, and can hang a flip-flop on a distant leaf. Either
+gives a long leaf wire and a slow clock edge. In run M24 a leaf buffer of
+the raster sample stage's gated tree stood 57 um from the middle of its
+15 flip-flops, and 25 clock pins saw up to 77 ps of slew at TT against the
+60 ps limit. After the tree is built, every leaf buffer more than 30 um from
+the middle of its flip-flops moves there with its dummy loads (nine in run
+P22), and then every flip-flop still more than 30 um from its leaf buffer
+moves to the nearest leaf of the same tree. On the tree stage's estimated
+wires the worst clock slew at TT fell from 68.4 ps to 36.3 ps (runs M24 and
+P22), and sign-off read 36.8 ps in run M25, against 77.1 ps in M24.
+
 The macro clock pins are taken off the net before the tree is built. Each
 macro then gets a BUFx12 beside its clock pins, and its input is tapped from
 the free tree (never behind a clock gate) at the net whose arrival puts the
@@ -517,6 +529,19 @@ in SLVT, LVT and RVT, steps of 8 to 10 ps at SS) that puts the tap no
 earlier than allowed, with at most 65 ps of slew at the macro clock pins at
 SS. A Vt swap keeps its wires, and a change of drive is legalized and
 routed again. The FF hold round after the trim repairs the macro inputs.
+
+One flip-flop is clocked early on purpose. The raster setup's pass register
+(``second_pass``) selects the operands of all four start-value adders, 756
+bits behind about 150 ps of buffers, and the start registers that it loads
+sit behind the setup clock gate, on a branch that leaves the free tree at
+the clock port. The two clock paths then share nothing, so the 5% derate
+applies to both in full, and in run M20 these paths missed setup at SS by
+15.6 ps on extracted wires. Once the tree is built, the pass register moves
+to the free-tree net within 30 um whose loads see the clock about 35 ps
+before its own leaf (33 ps in run P21). It still sits between the macros and
+the latest flip-flop, so the skew over all sinks is unchanged. Its inputs
+had about 290 ps of setup to spare after the tree, and hold from it at FF
+was at least 32 ps on the global routes (both run P21).
 
 Hold is repaired after the tree with 2 ps of margin and again on the global
 routes with 7 ps, which covers what 99% of the endpoints lost from the global

@@ -682,3 +682,68 @@ so they are estimates.
      -
      - 16,975
      - :doc:`m20_release_1_3`
+   * - P21
+     - 5fe8f1a, tree stage onward on M23's placement
+     - ECO stage passed: closing check +14.9 ps setup at SS and +7.0 ps hold
+       at FF, 66 hold cells and 542 nets routed in one session
+     - +14.9 (flow SS, extracted, closing check)
+     - 0
+     - +7.0 (flow FF, extracted)
+     - 0
+     - 0 (router)
+     -
+     - 16,975
+     - :doc:`m24_release_1_3`
+   * - M24
+     - 5fe8f1a, clean checkout
+     - sign-off command: ``SIGNOFF FAIL``, 27 passed, ``clocks`` failed on
+       the clock slew of 25 sample-stage pins (77.1 ps at TT); views and
+       every own check passed
+     - +14.9 (func SS, extracted)
+     - 0
+     - +7.0 (func FF)
+     - 0
+     - 0 (router and deck)
+     - 54,658 placed
+     - 16,975
+     - :doc:`m24_release_1_3`
+   * - P22
+     - e8ee334, tree stage onward on M23's placement
+     - tree stage: nine far leaf buffers moved to their flip-flops, worst
+       clock slew at TT 36.3 ps estimated (68.4 in M24); global route
+       +10.1 ps, hold +7.0 ps
+     - +10.1 (flow SS, global route)
+     - 0
+     - +7.0 (flow FF, global route)
+     - 0
+     -
+     -
+     - 16,975
+     - :doc:`m24_release_1_3`
+   * - M25
+     - e8ee334, clean checkout
+     - sign-off command: ``SIGNOFF FAIL``, 27 passed, ``routing`` failed on
+       one corner spacing error on M4 left by the ECO stage's hold round;
+       every goal met, clock slew 36.8 ps
+     - +12.2 (func SS, extracted)
+     - 0
+     - +6.7 (func FF)
+     - 0
+     - 0 (router), 1 (sign-off routing rules)
+     - 54,617 placed
+     - 16,975
+     - :doc:`m24_release_1_3`
+   * - P23
+     - e8ee334 with the ECO routing copy's unchanged signal nets ROUTED
+       instead of FIXED, ECO stage on P22's routed database
+     - stopped in the slow round: two sessions ended on pins without access
+       point, the third stood at 6,053 markers after nine iterations
+       (6,705 at the start); change not kept
+     -
+     -
+     -
+     -
+     - 6,053 (router, stopped)
+     -
+     - 16,975
+     - :doc:`m24_release_1_3`

@@ -119,8 +119,10 @@ RTL faults and two holes in the constraints:
   regenerated grid drops 1.10% on VSS and 0.88% on VDD, against 1.95% and
   1.45% (run H13).
 - Clock: the macro taps are aimed from the latest flip-flop and trimmed by
-  drive as well as Vt, and a flip-flop far from its leaf buffer moves to the
-  nearest leaf of its tree.
+  drive as well as Vt, a leaf buffer far from its flip-flops moves to them,
+  a flip-flop far from its leaf buffer moves to the nearest leaf of its
+  tree, and the raster setup's select register is clocked about 35 ps
+  early.
 - `l2_last` is gated with the synchronized reset, so that it reads 0
   whenever `l2_valid` is low, and a type-4 triangle's edges and plane load
   in one cycle, so that a triangle of one quad takes three cycles of either
@@ -134,29 +136,20 @@ RTL faults and two holes in the constraints:
   build and CI. They run at b9ee594.
 
 1.3 is not released yet. The netlist fills the core to 55.97%
-(`check-outline` clean, run S14). Release run M20, one `make signoff` of
-6ab635c from a clean checkout, reached the ECO stage with no overflow and
-+6.36 ps of setup at global routing, but the extracted wires read -15.6 ps
-at SS on the raster setup's operand select, and the stage then stopped in
-its own routing. The stage was mended in turn, each fault shown by a probe
-of the stage on M20's routed database (run P20; the flow up to detailed
-routing is the same in M20 to M23). Run M23 (c566c69) passed the slow
-round, 3 cells and 41 nets at 0 router violations with setup at SS at
-+11.9 ps after 13 SLVT swaps, and was stopped in its fast round after a pin
-without access point (DRT-1231), because the probe had shown that a second
-router call in one session stalls there at 803 markers, while a new session
-with the pin left out reached 0 in four iterations. The stage now starts
-such a new session. The `moraine_rast` rows of `runs/signoff.csv` are M20's
-`--record`, written after its ECO stage failed, so they hold the bench
-figures and the synthesized cell count only. On that probe's result, with both rounds routed clean,
-the closing check read -19.4 ps of setup at SS on the same paths (hold at
-FF +6.8 ps), because the slow round judged its swaps on the wires from
-before its own routing, and the select tree's nets that it routed again
-came out slower. The ECO stage alone does not close these paths, so the
-next step is upstream: the select register's fanout, or the 60 ps by which
-the setup stage's clock gate leads it (run record S14 to M23). After that,
-one uninterrupted `make signoff` of the landed commit from a clean checkout
-must give `SIGNOFF PASS` with every own check passing.
+(`check-outline` clean, run S14). The setup miss on the raster setup's
+operand select that stopped runs M20 to M23 is closed in the tree stage,
+which clocks the select register about 35 ps early, and a second tree fault
+that release run M24 found (a leaf buffer 57 um from its flip-flops, 77 ps
+of clock slew at TT) is closed by moving far leaf buffers to their
+flip-flops (run record P21 to M25). Release run M25, one `make signoff` of
+e8ee334 from a clean checkout with an empty `build/`, then met every timing
+goal (setup +12.2 ps at SS, hold +6.7 ps at FF) and the clock checks, and
+gave `SIGNOFF FAIL` on one routing error: a corner spacing error on M4
+between a net that the ECO stage's hold round routed again and a neighbour
+that it held fixed. The `moraine_rast` rows of `runs/signoff.csv` are
+M25's `--record`. The next step is that error, in the ECO stage's routing,
+and then one uninterrupted `make signoff` of the landed commit from a clean
+checkout must give `SIGNOFF PASS` with every own check passing.
 
 ## RTL freeze
 
@@ -190,25 +183,30 @@ Closed on the 1.3 tree: the bench on the 1.3 RTL (15 of 15, with the new
 checks of `l2_last` and of the triangle rate, which fail on the RTL before),
 the mutants over every module (30 of 30, and 18 of 20 in control), coverage,
 the CI items with the placement check in all four modes and the floorplan
-check with its fault, and `check-outline` at 55.97% (runs S14 and T14).
+check with its fault, and `check-outline` at 55.97% (runs S14 and T14). In
+release run M25 every check of `signoff run` but `routing` passed, with
+setup +12.2 ps at SS and hold +6.7 / +14.0 / +19.6 ps at FF / TT / SS in
+every mode, the registers behind the clock gates timed in shift and the
+macros' setup and hold checks derated to 55 ps. The views, the release
+record and every own check with its fault passed in M25 too.
 
 Open:
 
-- Release 1.3 is not signed off, and its sign-off figures do not exist yet.
-  The shift and macro-derate constraints have run only through the CI
-  placement check and, in probes, on M20's routed database (hold at FF in
-  shift the same as in the functional mode there).
+- Release 1.3 is not signed off. In its release run M25 the sign-off
+  command passed every check but `routing`, which found one corner spacing
+  error on M4 (`net7030` and `u_depth/early_data[247]` at 47.710, 33.108 um)
+  after the ECO stage's hold round. The router reported 0 violations in
+  that round, with the neighbour held as a fixed wire in its copy.
 - The outline has 5.4 um2 left under 56% with the 1.3 netlist, and any RTL
   change can move the fill by a few tenths of a percent either way through
   ABC's mapping of unchanged units.
-- The raster setup's operand select (`second_pass`) ends in one buffer
-  driving 67 loads, and the flip-flops that it feeds are clocked about
-  60 ps before it, so that path went from +6.4 ps at global routing to
-  -15.6 ps on the extracted wires in M20, and to -19.4 ps after the ECO
-  stage in probe P20. This is the open timing fault of 1.3.
+- The raster setup's operand select (`second_pass`) still ends in one
+  buffer with 63 to 67 loads. With its register clocked early it is the
+  worst setup path at +12.2 ps (M25), and its slack moved by 6 ps between
+  runs P21 and P22, whose trees differ only at the sample stage.
 - The ECO stage routes in windows, and once the hold round puts cells
-  across the die, the windows cover the whole die. In the probe of M20's
-  fast round, 57 hold cells took 493 nets to route.
+  across the die, the windows cover the whole die. In M25's fast round,
+  64 hold cells took 535 nets to route.
 - Mutants 96 and 103 survive 1.3's draw, as they did 1.2's, and are listed
   in `signoff/pending` with their causes. Mutant 103 cannot change any
   port, and mutant 96 only acts at 8 lanes, while mutants are drawn at 2.
