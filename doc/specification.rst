@@ -564,7 +564,12 @@ under 11 ps then go to SLVT, which needs no new wire. Buffering above 0 ps
 failed on the raster setup's operand select, a tree of 67 loads on one
 buffer, with RSZ-0074 (run P20). A new cell can land under other nets' M1 to
 M3 wires, which leaves its pins no clean access, so those signal wires are
-routed again with the changed nets.
+routed again with the changed nets. The router's own markers missed an M4
+corner spacing error between a net that the hold round routed again and a
+held neighbour (run M25), which its full checker finds on the same wires. From
+release 1.3 the full checker reads the routing copy after each round's
+routing, and a marker between a changed net and any other net sends both nets
+back to the router, at most three times.
 
 Scan
 ----

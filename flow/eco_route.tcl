@@ -415,69 +415,192 @@ if {[file exists $cut_file]} {
     }
 }
 
-set releases 0
-while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-        # The router is not run again in this session, because after
-        # DRT-1231 a second detailed_route stalled at 803 markers for 16
-        # iterations, where a new session with the pin left out reached 0 in
-        # four (run P20, on M20's fast round). The pins are written
-        # down and the session ends with status 3, for make to start another.
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-        if {![string match *DRT-1231* $message] || ![llength $pins]} {
-            error "detailed routing failed: $message"
+# The full checker on the whole of M25's final ECO database took 35 GB, so it
+# reads squares of RAST_ECO_CHECK_TILE um that hold a changed net's wire,
+# overlapping by 1 um (12 squares of 40 um took 165 s and 8.9 GB there). A
+# marker found in two squares is written once.
+proc eco::full_check {report} {
+    global routing
+    set tile [rast::dbu_of [rast::setting RAST_ECO_CHECK_TILE 40]]
+    set overlap [rast::dbu_of 1]
+    set boxes {}
+    dict for {name net} $routing {
+        if {[$net getWire] ne "NULL"} {
+            lappend boxes [eco::bloat [eco::wire_box [$net getWire]] $overlap]
         }
-        set channel [open $cut_file a]
-        foreach {- pin_name} $pins {
-            set iterm [$block findITerm $pin_name]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "detailed routing failed at $pin_name, which has no net"
+    }
+    lassign [rast::die] die_x0 die_y0 die_x1 die_y1
+    set seen [dict create]
+    set tiles 0
+    for {set x $die_x0} {$x < $die_x1} {incr x $tile} {
+        for {set y $die_y0} {$y < $die_y1} {incr y $tile} {
+            set box [list [expr {max($x - $overlap, $die_x0)}] [expr {max($y - $overlap, $die_y0)}] \
+                [expr {min($x + $tile + $overlap, $die_x1)}] [expr {min($y + $tile + $overlap, $die_y1)}]]
+            if {![eco::overlaps $box $boxes]} {
+                continue
             }
-            if {[dict exists $routing [[$iterm getNet] getName]]} {
-                error "detailed routing failed: $pin_name of a changed net has no access point"
+            incr tiles
+            set part $report.tile
+            file delete $part
+            drt::check_drc -box $box -output_file $part
+            if {![file exists $part]} {
+                error "eco $::corner: the full checker wrote no report for the square at $box"
             }
-            puts $channel $pin_name
-            eco::note "$pin_name has no access point, the routing starts again without it"
+            set channel [open $part]
+            set text [read $channel]
+            close $channel
+            file delete $part
+            foreach marker [regexp -all -inline {violation type: [^\n]*\n(?:\t[^\n]*(?:\n|$))*} $text] {
+                dict set seen [string trimright $marker \n] 1
+            }
+            if {[dict size $seen] == 0 && [regexp {violation type:} $text]} {
+                error "eco $::corner: markers of the full checker that do not parse in $report"
+            }
         }
-        close $channel
-        exit 3
     }
-    set violations [drt::detailed_route_num_drvs]
-    if {$violations == 0} {
-        break
-    }
-    if {$releases >= 3} {
-        break
-    }
-    incr releases
-    set channel [open $drc_report]
-    set markers [read $channel]
+    set channel [open $report w]
+    puts $channel [join [dict keys $seen] \n]
     close $channel
-    set released 0
-    foreach {- name} [regexp -all -inline {net:(\S+)} $markers] {
-        if {[dict exists $routing $name] || ![dict exists $terminals $name]} {
-            continue
-        }
-        set net [$block findNet $name]
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != [dict get $terminals $name]} {
-            eco::note "$name is in a marker but has pins outside the windows, and stays frozen"
-            continue
-        }
-        eco::release $net
-        incr released
-        eco::note "wire of $name released after a marker beside it"
-    }
-    if {!$released} {
-        break
-    }
+    eco::note "full check: $tiles squares of [rast::microns $tile] um read"
+    return [join [dict keys $seen] \n]
 }
 
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-    error "eco $corner: $violations detailed-route violations left"
+set cross_rounds 0
+while {1} {
+    set releases 0
+    while {1} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set log [utl::teeStringEnd]
+        if {$failed} {
+            # The router is not run again in this session, because after
+            # DRT-1231 a second detailed_route stalled at 803 markers for 16
+            # iterations, where a new session with the pin left out reached 0 in
+            # four (run P20, on M20's fast round). The pins are written
+            # down and the session ends with status 3, for make to start another.
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+            if {![string match *DRT-1231* $message] || ![llength $pins]} {
+                error "detailed routing failed: $message"
+            }
+            set channel [open $cut_file a]
+            foreach {- pin_name} $pins {
+                set iterm [$block findITerm $pin_name]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "detailed routing failed at $pin_name, which has no net"
+                }
+                if {[dict exists $routing [[$iterm getNet] getName]]} {
+                    error "detailed routing failed: $pin_name of a changed net has no access point"
+                }
+                puts $channel $pin_name
+                eco::note "$pin_name has no access point, the routing starts again without it"
+            }
+            close $channel
+            exit 3
+        }
+        set violations [drt::detailed_route_num_drvs]
+        if {$violations == 0} {
+            break
+        }
+        if {$releases >= 3} {
+            break
+        }
+        incr releases
+        set channel [open $drc_report]
+        set markers [read $channel]
+        close $channel
+        set released 0
+        foreach {- name} [regexp -all -inline {net:(\S+)} $markers] {
+            if {[dict exists $routing $name] || ![dict exists $terminals $name]} {
+                continue
+            }
+            set net [$block findNet $name]
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] != [dict get $terminals $name]} {
+                eco::note "$name is in a marker but has pins outside the windows, and stays frozen"
+                continue
+            }
+            eco::release $net
+            incr released
+            eco::note "wire of $name released after a marker beside it"
+        }
+        if {!$released} {
+            break
+        }
+    }
+
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "eco $corner: $violations detailed-route violations left"
+    }
+
+    # Cross check
+    # The router's markers can miss an error between a new wire and a frozen one
+    # that its full checker finds on the same wires: run M25's fast round ended
+    # on 0 markers with an M4 corner spacing error between net7030, routed again,
+    # and a frozen neighbour, and sign-off's routing check failed on it. The full
+    # checker therefore reads this copy after routing. A marker between a changed
+    # net and another net releases the other net if it is frozen (and the window
+    # holds all its pins), takes the changed nets' wires out, and the router runs
+    # again, at most three times; what is still found after that is listed and
+    # left to sign-off, which judges the block. The checker is stricter than
+    # sign-off: on M25's final ECO database it gave 604 markers that name one
+    # net only and 44 between two nets, where sign-off's routing check found
+    # the one above. Markers that name a changed net alone are counted and
+    # left.
+    set check_report $::env(RAST_ECO_REPORTS)/eco_${corner}_check_drc.rpt
+    set markers [eco::full_check $check_report]
+    set crossing {}
+    set alone 0
+    set parsed 0
+    foreach {- type body} [regexp -all -inline {violation type: ([^\n]*)\n((?:\t[^\n]*(?:\n|$))*)} $markers] {
+        incr parsed
+        if {![regexp {srcs:([^\n]*)} $body - sources] || ![regexp {bbox = ([^\n]*)} $body - where]} {
+            error "eco $corner: unparsed marker in $check_report: $type $body"
+        }
+        set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+        set changed [lmap name $names {expr {[dict exists $routing $name] ? $name : [continue]}}]
+        if {![llength $changed]} {
+            continue
+        }
+        if {[llength $names] < 2} {
+            incr alone
+            continue
+        }
+        lappend crossing [list $type $names $where]
+    }
+    if {$parsed != [regexp -all {violation type:} $markers]} {
+        error "eco $corner: [regexp -all {violation type:} $markers] markers in $check_report, $parsed parsed"
+    }
+    eco::note "full check: $parsed markers, [llength $crossing] between a changed net and another, $alone on a changed net alone"
+    if {![llength $crossing]} {
+        break
+    }
+    if {$cross_rounds >= 3} {
+        foreach marker $crossing {
+            eco::note "full check: [lindex $marker 0] between [join [lindex $marker 1] { and }] at [lindex $marker 2] left for sign-off"
+        }
+        break
+    }
+    incr cross_rounds
+    foreach marker $crossing {
+        lassign $marker type names where
+        eco::note "full check: $type between [join $names { and }] at $where"
+        foreach name $names {
+            set net [$block findNet $name]
+            if {[dict exists $routing $name]} {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                continue
+            }
+            if {![dict exists $terminals $name]
+                || [llength [$net getITerms]] + [llength [$net getBTerms]] != [dict get $terminals $name]} {
+                eco::note "$name is in a full-check marker but has pins outside the windows, and stays frozen"
+                continue
+            }
+            eco::release $net
+            eco::note "wire of $name released after the full check"
+        }
+    }
 }
 
 set steps [dict create]
@@ -530,6 +653,6 @@ odb::write_db $whole $output
 set channel [open $result w]
 set cells [dict get $plan cells]
 set nets [llength [dict get $plan nets]]
-puts $channel "repaired: $cells cells, $nets nets, 0 violations"
+puts $channel "repaired: $cells cells, $nets nets, 0 violations, [llength $crossing] full-check markers at changed nets"
 close $channel
-eco::note "$cells cells and $nets nets changed, 0 detailed-route violations"
+eco::note "$cells cells and $nets nets changed, 0 detailed-route violations, [llength $crossing] full-check markers at changed nets"
