@@ -566,10 +566,12 @@ buffer, with RSZ-0074 (run P20). A new cell can land under other nets' M1 to
 M3 wires, which leaves its pins no clean access, so those signal wires are
 routed again with the changed nets. The router's own markers missed an M4
 corner spacing error between a net that the hold round routed again and a
-held neighbour (run M25), which its full checker finds on the same wires. From
-release 1.3 the full checker reads the routing copy after each round's
-routing, and a marker between a changed net and any other net sends both nets
-back to the router, at most three times.
+held neighbour (run M25), and so did its full checker in the session's
+routing copy (run P24), but the full checker finds it on the written
+database. From release 1.3 the full checker reads each routing session's
+result in a session of its own, over the squares that hold a changed net,
+and a marker between a changed net and a held one sends the held net back to
+the router with the changed nets in a new session, at most twice a round.
 
 Scan
 ----

@@ -14,179 +14,7 @@ proc eco::note {text} {
     puts "eco $::corner: $text"
 }
 
-# Steps to write a wire again, with every object given by name so that the
-# steps also fit another database. The decoder does not return patch
-# offsets, so they are read from the raw wire data, in the same order.
-proc eco::wire_steps {wire} {
-    set rects {}
-    set length [$wire length]
-    for {set i 0} {$i < $length} {incr i} {
-        if {([$wire getOpcode $i] & 0x1f) == 14} {
-            lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$i + $offset}]}]
-        }
-    }
-
-    set steps {}
-    set rect 0
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $op {
-            0 { lappend steps [list path [[$decoder getLayer] getName]] }
-            1 { lappend steps [list junction [$decoder getJunctionValue]] }
-            2 { lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName]] }
-            3 { lappend steps [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName]] }
-            4 { lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
-            5 { lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
-            6 { lappend steps [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
-            7 { lappend steps [list techvia [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
-            8 {
-                lappend steps [list rect {*}[lindex $rects $rect]]
-                incr rect
-            }
-            9 { lappend steps [list iterm [[$decoder getITerm] getName]] }
-            10 { lappend steps [list bterm [[$decoder getBTerm] getName]] }
-            11 {
-                set rule [$decoder getRule]
-                set name [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
-                lset steps end [linsert [lindex $steps end] 1 $name]
-            }
-            default { error "wire opcode $op is not supported" }
-        }
-    }
-    return $steps
-}
-
-proc eco::layer_rule {block name} {
-    lassign $name rule_name layer_name
-    set rule [$block findNonDefaultRule $rule_name]
-    if {$rule eq "NULL"} {
-        set rule [[$block getTech] findNonDefaultRule $rule_name]
-    }
-    return [$rule getLayerRule [[$block getTech] findLayer $layer_name]]
-}
-
-# Writes the steps as the wire of a net, all paths of one wire type
-proc eco::write_wire {block net steps type} {
-    set tech [$block getTech]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        set wire [odb::dbWire_create $net]
-    }
-    set encoder [odb::dbWireEncoder]
-    set junctions [dict create]
-    $encoder begin $wire
-    foreach item $steps {
-        set args [lassign $item kind]
-        switch $kind {
-            path - junction {
-                if {$kind eq "path"} {
-                    set start [$tech findLayer [lindex $args end]]
-                } else {
-                    set start [dict get $junctions [lindex $args end]]
-                }
-                if {[llength $args] > 1} {
-                    $encoder newPath $start $type [eco::layer_rule $block [lindex $args 0]]
-                } else {
-                    $encoder newPath $start $type
-                }
-            }
-            short - vwire {
-                lassign [lrange $args end-1 end] junction layer
-                set command [expr {$kind eq "short" ? "newPathShort" : "newPathVirtualWire"}]
-                set rule [lrange $args 0 end-2]
-                if {[llength $rule]} {
-                    set rule [list [eco::layer_rule $block [lindex $rule 0]]]
-                }
-                $encoder $command [dict get $junctions $junction] [$tech findLayer $layer] \
-                    $type {*}$rule
-            }
-            point {
-                dict set junctions [lindex $args 0] [$encoder addPoint {*}[lrange $args 1 end]]
-            }
-            via {
-                set via [$block findVia [lindex $args 1]]
-                if {$via eq "NULL"} {
-                    error "via [lindex $args 1] of net [$net getName] is missing in the block"
-                }
-                dict set junctions [lindex $args 0] [$encoder addVia $via]
-            }
-            techvia {
-                dict set junctions [lindex $args 0] \
-                    [$encoder addTechVia [$tech findVia [lindex $args 1]]]
-            }
-            rect { $encoder addRect {*}$args }
-            iterm { $encoder addITerm [$block findITerm [lindex $args 0]] }
-            bterm { $encoder addBTerm [$block findBTerm [lindex $args 0]] }
-        }
-    }
-    $encoder end
-}
-
-proc eco::bloat {box margin} {
-    lassign $box x0 y0 x1 y1
-    return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
-        [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-}
-
-proc eco::rect {rect} {
-    return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-}
-
-proc eco::overlaps {box boxes} {
-    lassign $box x0 y0 x1 y1
-    foreach other $boxes {
-        lassign $other u0 v0 u1 v1
-        if {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc eco::inside {box outer} {
-    lassign $box x0 y0 x1 y1
-    lassign $outer u0 v0 u1 v1
-    return [expr {$x0 >= $u0 && $y0 >= $v0 && $x1 <= $u1 && $y1 <= $v1}]
-}
-
-# Outline of the points of a wire, from the raw wire data (opcodes 4 and 5
-# hold x and y). Vias and patches reach past it by less than a micron.
-proc eco::wire_box {wire} {
-    set xs {}
-    set ys {}
-    set length [$wire length]
-    for {set i 0} {$i < $length} {incr i} {
-        switch [expr {[$wire getOpcode $i] & 0x1f}] {
-            4 { lappend xs [$wire getData $i] }
-            5 { lappend ys [$wire getData $i] }
-        }
-    }
-    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-# Outline of the guides and pins of a net
-proc eco::net_box {net} {
-    set boxes {}
-    foreach guide [$net getGuides] {
-        lappend boxes [eco::rect [$guide getBox]]
-    }
-    foreach iterm [$net getITerms] {
-        lappend boxes [eco::rect [$iterm getBBox]]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend boxes [eco::rect [$bterm getBBox]]
-    }
-    if {![llength $boxes]} {
-        error "net [$net getName] has neither guides nor pins"
-    }
-    return [list \
-        [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]] \
-        [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] \
-        [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] \
-        [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
-}
+source $::env(RAST_FLOW_DIR)/eco_wires.tcl
 
 read_db $input
 set_routing_layers -signal $::env(RAST_ECO_SIGNAL_LAYERS) -clock $::env(RAST_ECO_CLOCK_LAYERS)
@@ -216,6 +44,33 @@ foreach name [dict get $plan nets] {
         error "net $name of the route plan is not in $input"
     }
     dict set routing $name $net
+}
+
+# Frozen nets that the full check of an earlier session found beside a new
+# wire (see eco_route_check.tcl) are routed again with the changed nets, from
+# their global routing guides.
+set release_file $::env(RAST_ECO_ROUTE).release
+if {[file exists $release_file]} {
+    set channel [open $release_file]
+    set released_names [concat {*}[split [string trim [read $channel]] "\n"]]
+    close $channel
+    foreach name $released_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco $corner: net $name of $release_file is not in $input"
+        }
+        if {[dict exists $routing $name]} {
+            continue
+        }
+        if {![llength [$net getGuides]]} {
+            error "eco $corner: net $name of $release_file has no guides"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set routing $name $net
+        eco::note "$name is routed again after the full check of an earlier session"
+    }
 }
 
 # Routing windows
@@ -415,192 +270,69 @@ if {[file exists $cut_file]} {
     }
 }
 
-# The full checker on the whole of M25's final ECO database took 35 GB, so it
-# reads squares of RAST_ECO_CHECK_TILE um that hold a changed net's wire,
-# overlapping by 1 um (12 squares of 40 um took 165 s and 8.9 GB there). A
-# marker found in two squares is written once.
-proc eco::full_check {report} {
-    global routing
-    set tile [rast::dbu_of [rast::setting RAST_ECO_CHECK_TILE 40]]
-    set overlap [rast::dbu_of 1]
-    set boxes {}
-    dict for {name net} $routing {
-        if {[$net getWire] ne "NULL"} {
-            lappend boxes [eco::bloat [eco::wire_box [$net getWire]] $overlap]
+set releases 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        # The router is not run again in this session, because after
+        # DRT-1231 a second detailed_route stalled at 803 markers for 16
+        # iterations, where a new session with the pin left out reached 0 in
+        # four (run P20, on M20's fast round). The pins are written
+        # down and the session ends with status 3, for make to start another.
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} {
+            error "detailed routing failed: $message"
         }
-    }
-    lassign [rast::die] die_x0 die_y0 die_x1 die_y1
-    set seen [dict create]
-    set tiles 0
-    for {set x $die_x0} {$x < $die_x1} {incr x $tile} {
-        for {set y $die_y0} {$y < $die_y1} {incr y $tile} {
-            set box [list [expr {max($x - $overlap, $die_x0)}] [expr {max($y - $overlap, $die_y0)}] \
-                [expr {min($x + $tile + $overlap, $die_x1)}] [expr {min($y + $tile + $overlap, $die_y1)}]]
-            if {![eco::overlaps $box $boxes]} {
-                continue
+        set channel [open $cut_file a]
+        foreach {- pin_name} $pins {
+            set iterm [$block findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "detailed routing failed at $pin_name, which has no net"
             }
-            incr tiles
-            set part $report.tile
-            file delete $part
-            drt::check_drc -box $box -output_file $part
-            if {![file exists $part]} {
-                error "eco $::corner: the full checker wrote no report for the square at $box"
+            if {[dict exists $routing [[$iterm getNet] getName]]} {
+                error "detailed routing failed: $pin_name of a changed net has no access point"
             }
-            set channel [open $part]
-            set text [read $channel]
-            close $channel
-            file delete $part
-            foreach marker [regexp -all -inline {violation type: [^\n]*\n(?:\t[^\n]*(?:\n|$))*} $text] {
-                dict set seen [string trimright $marker \n] 1
-            }
-            if {[dict size $seen] == 0 && [regexp {violation type:} $text]} {
-                error "eco $::corner: markers of the full checker that do not parse in $report"
-            }
+            puts $channel $pin_name
+            eco::note "$pin_name has no access point, the routing starts again without it"
         }
+        close $channel
+        exit 3
     }
-    set channel [open $report w]
-    puts $channel [join [dict keys $seen] \n]
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0} {
+        break
+    }
+    if {$releases >= 3} {
+        break
+    }
+    incr releases
+    set channel [open $drc_report]
+    set markers [read $channel]
     close $channel
-    eco::note "full check: $tiles squares of [rast::microns $tile] um read"
-    return [join [dict keys $seen] \n]
+    set released 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $markers] {
+        if {[dict exists $routing $name] || ![dict exists $terminals $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != [dict get $terminals $name]} {
+            eco::note "$name is in a marker but has pins outside the windows, and stays frozen"
+            continue
+        }
+        eco::release $net
+        incr released
+        eco::note "wire of $name released after a marker beside it"
+    }
+    if {!$released} {
+        break
+    }
 }
 
-set cross_rounds 0
-while {1} {
-    set releases 0
-    while {1} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set log [utl::teeStringEnd]
-        if {$failed} {
-            # The router is not run again in this session, because after
-            # DRT-1231 a second detailed_route stalled at 803 markers for 16
-            # iterations, where a new session with the pin left out reached 0 in
-            # four (run P20, on M20's fast round). The pins are written
-            # down and the session ends with status 3, for make to start another.
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-            if {![string match *DRT-1231* $message] || ![llength $pins]} {
-                error "detailed routing failed: $message"
-            }
-            set channel [open $cut_file a]
-            foreach {- pin_name} $pins {
-                set iterm [$block findITerm $pin_name]
-                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                    error "detailed routing failed at $pin_name, which has no net"
-                }
-                if {[dict exists $routing [[$iterm getNet] getName]]} {
-                    error "detailed routing failed: $pin_name of a changed net has no access point"
-                }
-                puts $channel $pin_name
-                eco::note "$pin_name has no access point, the routing starts again without it"
-            }
-            close $channel
-            exit 3
-        }
-        set violations [drt::detailed_route_num_drvs]
-        if {$violations == 0} {
-            break
-        }
-        if {$releases >= 3} {
-            break
-        }
-        incr releases
-        set channel [open $drc_report]
-        set markers [read $channel]
-        close $channel
-        set released 0
-        foreach {- name} [regexp -all -inline {net:(\S+)} $markers] {
-            if {[dict exists $routing $name] || ![dict exists $terminals $name]} {
-                continue
-            }
-            set net [$block findNet $name]
-            if {[llength [$net getITerms]] + [llength [$net getBTerms]] != [dict get $terminals $name]} {
-                eco::note "$name is in a marker but has pins outside the windows, and stays frozen"
-                continue
-            }
-            eco::release $net
-            incr released
-            eco::note "wire of $name released after a marker beside it"
-        }
-        if {!$released} {
-            break
-        }
-    }
-
-    set violations [drt::detailed_route_num_drvs]
-    if {$violations > 0} {
-        error "eco $corner: $violations detailed-route violations left"
-    }
-
-    # Cross check
-    # The router's markers can miss an error between a new wire and a frozen one
-    # that its full checker finds on the same wires: run M25's fast round ended
-    # on 0 markers with an M4 corner spacing error between net7030, routed again,
-    # and a frozen neighbour, and sign-off's routing check failed on it. The full
-    # checker therefore reads this copy after routing. A marker between a changed
-    # net and another net releases the other net if it is frozen (and the window
-    # holds all its pins), takes the changed nets' wires out, and the router runs
-    # again, at most three times; what is still found after that is listed and
-    # left to sign-off, which judges the block. The checker is stricter than
-    # sign-off: on M25's final ECO database it gave 604 markers that name one
-    # net only and 44 between two nets, where sign-off's routing check found
-    # the one above. Markers that name a changed net alone are counted and
-    # left.
-    set check_report $::env(RAST_ECO_REPORTS)/eco_${corner}_check_drc.rpt
-    set markers [eco::full_check $check_report]
-    set crossing {}
-    set alone 0
-    set parsed 0
-    foreach {- type body} [regexp -all -inline {violation type: ([^\n]*)\n((?:\t[^\n]*(?:\n|$))*)} $markers] {
-        incr parsed
-        if {![regexp {srcs:([^\n]*)} $body - sources] || ![regexp {bbox = ([^\n]*)} $body - where]} {
-            error "eco $corner: unparsed marker in $check_report: $type $body"
-        }
-        set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
-        set changed [lmap name $names {expr {[dict exists $routing $name] ? $name : [continue]}}]
-        if {![llength $changed]} {
-            continue
-        }
-        if {[llength $names] < 2} {
-            incr alone
-            continue
-        }
-        lappend crossing [list $type $names $where]
-    }
-    if {$parsed != [regexp -all {violation type:} $markers]} {
-        error "eco $corner: [regexp -all {violation type:} $markers] markers in $check_report, $parsed parsed"
-    }
-    eco::note "full check: $parsed markers, [llength $crossing] between a changed net and another, $alone on a changed net alone"
-    if {![llength $crossing]} {
-        break
-    }
-    if {$cross_rounds >= 3} {
-        foreach marker $crossing {
-            eco::note "full check: [lindex $marker 0] between [join [lindex $marker 1] { and }] at [lindex $marker 2] left for sign-off"
-        }
-        break
-    }
-    incr cross_rounds
-    foreach marker $crossing {
-        lassign $marker type names where
-        eco::note "full check: $type between [join $names { and }] at $where"
-        foreach name $names {
-            set net [$block findNet $name]
-            if {[dict exists $routing $name]} {
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                continue
-            }
-            if {![dict exists $terminals $name]
-                || [llength [$net getITerms]] + [llength [$net getBTerms]] != [dict get $terminals $name]} {
-                eco::note "$name is in a full-check marker but has pins outside the windows, and stays frozen"
-                continue
-            }
-            eco::release $net
-            eco::note "wire of $name released after the full check"
-        }
-    }
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    error "eco $corner: $violations detailed-route violations left"
 }
 
 set steps [dict create]
@@ -653,6 +385,6 @@ odb::write_db $whole $output
 set channel [open $result w]
 set cells [dict get $plan cells]
 set nets [llength [dict get $plan nets]]
-puts $channel "repaired: $cells cells, $nets nets, 0 violations, [llength $crossing] full-check markers at changed nets"
+puts $channel "repaired: $cells cells, $nets nets, 0 violations"
 close $channel
-eco::note "$cells cells and $nets nets changed, 0 detailed-route violations, [llength $crossing] full-check markers at changed nets"
+eco::note "$cells cells and $nets nets changed, 0 detailed-route violations"

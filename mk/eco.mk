@@ -37,8 +37,11 @@ ECO_CLOCK_LAYERS ?= M5-M7
 # markers name
 ECO_ROUTE_MARGIN ?= 10
 ECO_ROUTE_ITERATIONS ?= 16
-# The router's full checker reads the routed copy in squares of this size (um)
+# The router's full checker reads each routing session's result in squares of
+# this size (um), and may send the frozen nets in its markers back to the
+# router this many times in a round
 ECO_CHECK_TILE ?= 40
+ECO_CHECK_ROUNDS ?= 2
 
 ECO_RESULTS ?= $(RESULTS)
 ECO_STAMPS ?= $(STAMPS)
@@ -67,7 +70,7 @@ ECO_ENV = RAST_FLOW_DIR=$(CURDIR)/flow RAST_SDC=$(CURDIR)/constraints/moraine_ra
 	RAST_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RAST_ECO_HOLD_ALLOWANCE=$(ECO_HOLD_ALLOWANCE) RAST_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RAST_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) RAST_ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	RAST_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) RAST_ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 	RAST_ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) RAST_ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
-	RAST_ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) RAST_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) RAST_ECO_CHECK_TILE=$(ECO_CHECK_TILE) RAST_MACRO_CLOCK_LEAD=$(ECO_TAP_LEAD) \
+	RAST_ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) RAST_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) RAST_ECO_CHECK_TILE=$(ECO_CHECK_TILE) RAST_ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS) RAST_MACRO_CLOCK_LEAD=$(ECO_TAP_LEAD) \
 	RAST_ECO_TAP_EARLY=$(ECO_TAP_EARLY) RAST_ECO_TAP_SLEW=$(ECO_TAP_SLEW) RAST_ECO_TAP_MASTERS='$(ECO_TAP_MASTERS)'
 
 .PHONY: eco
@@ -80,14 +83,15 @@ $(ECO_STAMPS)/eco_input.done: $(ECO_STAMPS)/route.done
 	@touch $@
 
 $(ECO_STAMPS)/eco.hash: $(ECO_STAMPS)/eco_input.done FORCE
-	$(call content_hash,$@,$(ECO_ROUTED) constraints/moraine_rast.sdc mk/eco.mk $(ECO_SCRIPTS),$(ECO_CORNERS) $(ECO_HOLD_CORNER) $(ECO_HOLD_MARGIN) $(ECO_HOLD_ALLOWANCE) $(ECO_SETUP_MARGIN) $(ECO_SETUP_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_MARGIN) $(ECO_DELAY_CELL) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_ITERATIONS) $(ECO_CHECK_TILE) $(ECO_TAP_LEAD) $(ECO_TAP_EARLY) $(ECO_TAP_SLEW) $(ECO_TAP_MASTERS) $(DONT_USE))
+	$(call content_hash,$@,$(ECO_ROUTED) constraints/moraine_rast.sdc mk/eco.mk $(ECO_SCRIPTS),$(ECO_CORNERS) $(ECO_HOLD_CORNER) $(ECO_HOLD_MARGIN) $(ECO_HOLD_ALLOWANCE) $(ECO_SETUP_MARGIN) $(ECO_SETUP_TARGET) $(ECO_SETUP_FLOOR) $(ECO_SLEW_MARGIN) $(ECO_DELAY_CELL) $(ECO_ROUTE_MARGIN) $(ECO_ROUTE_ITERATIONS) $(ECO_CHECK_TILE) $(ECO_CHECK_ROUNDS) $(ECO_TAP_LEAD) $(ECO_TAP_EARLY) $(ECO_TAP_SLEW) $(ECO_TAP_MASTERS) $(DONT_USE))
 
 # Each round reads the previous one's database. A round with nothing to
 # repair copies it unchanged, and the next round reuses its parasitics. A
 # round that cannot finish clean stops the stage, and so does a result that
 # misses the setup floor at SS or the hold margin at FF on its own wires. A
-# routing session that ends on a pin without access point (status 3) is
-# followed by another, up to four in a round.
+# routing session that ends on a pin without access point (status 3), or
+# whose result the full check sends back (status 4), is followed by another,
+# up to six in a round.
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco_input.done $(ECO_STAMPS)/eco.hash
 	@mkdir -p $(ECO_WORK)
 	@rm -f $(ECO_WORK)/eco_*.odb $(ECO_WORK)/eco_*.result $(ECO_WORK)/eco_*.spef $(ECO_WORK)/eco_*.route
@@ -112,8 +116,8 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco_input.done $(ECO_STAMPS)/eco.hash
 		status=$$?; \
 		grep -E '^eco |RSZ-00(32|64)' $(ECO_WORK)/eco_$$corner.log || true; \
 		if [ $$status -eq 0 ] && [ -s $(ECO_WORK)/eco_$$corner.route ]; then \
-			rm -f $(ECO_WORK)/eco_$$corner.route.cut $(ECO_WORK)/eco_$${corner}_route.log; \
-			for session in 1 2 3 4; do \
+			rm -f $(ECO_WORK)/eco_$$corner.route.cut $(ECO_WORK)/eco_$$corner.route.release $(ECO_WORK)/eco_$${corner}_route.log; \
+			for session in 1 2 3 4 5 6; do \
 				$(ECO_ENV) RAST_ECO_IN=$(ECO_WORK)/eco_$${corner}_unrouted.odb RAST_ECO_CORNER=$$corner \
 					RAST_ECO_ROUTE=$(ECO_WORK)/eco_$$corner.route \
 					RAST_ECO_OUT=$(ECO_WORK)/eco_$$corner.odb RAST_ECO_RESULT=$(ECO_WORK)/eco_$$corner.result \
@@ -121,7 +125,14 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco_input.done $(ECO_STAMPS)/eco.hash
 				status=$$?; \
 				cat $(ECO_WORK)/eco_$${corner}_route_$$session.log >> $(ECO_WORK)/eco_$${corner}_route.log; \
 				grep -E '^eco |DRT-0199' $(ECO_WORK)/eco_$${corner}_route_$$session.log || true; \
-				[ $$status -eq 3 ] || break; \
+				[ $$status -eq 3 ] && continue; \
+				[ $$status -eq 0 ] || break; \
+				$(ECO_ENV) RAST_ECO_CORNER=$$corner RAST_ECO_ROUTE=$(ECO_WORK)/eco_$$corner.route \
+					RAST_ECO_OUT=$(ECO_WORK)/eco_$$corner.odb RAST_ECO_RESULT=$(ECO_WORK)/eco_$$corner.result \
+					$(ECO_OPENROAD) flow/eco_route_check.tcl > $(ECO_WORK)/eco_$${corner}_full_check_$$session.log 2>&1; \
+				status=$$?; \
+				grep -E '^eco ' $(ECO_WORK)/eco_$${corner}_full_check_$$session.log || true; \
+				[ $$status -eq 4 ] || break; \
 			done; \
 		fi; \
 		if [ $$status -ne 0 ] || [ ! -s $(ECO_WORK)/eco_$$corner.result ] || [ ! -s $(ECO_WORK)/eco_$$corner.odb ]; then \
