@@ -324,11 +324,10 @@ ECO stage, the spare checks, the sign-off configuration and the run records.
        on the extracted result fails the stage below +10 ps of setup at SS
        or +6 ps of hold at FF. Goals on ``hold_slack_ns`` and
        ``setup_slack_ns`` in the sign-off configuration.
-     - open until the release run. In run M19 (not a release run) the
-       goals passed in the sign-off command (hold at FF +7.0 ps in every
-       mode, setup at SS +16.2 ps) and the ECO closing check met both
-       limits; the closing check failed at 5.94 ps on run P13b's result, as
-       it must
+     - release run M26: the goals passed in the sign-off command (hold at
+       FF +6.7 ps in every mode, setup at SS +12.2 ps) and the
+       ECO closing check met both limits; the closing check failed at
+       5.94 ps on run P13b's result, as it must
    * - 26
      - high
      - The 1.2.1 RTL synthesized to 51,484 cells against 50,928 and was
@@ -339,7 +338,8 @@ ECO stage, the spare checks, the sign-off configuration and the run records.
        56.25% (the input unit kept its size, but ABC mapped several
        unchanged units differently), with the module 55.68%.
      - run S13: ``check-outline`` clean at 55.68% on the 1.3 netlist (56.25%
-       inline); open until the release run
+       inline); with the mends of run S14 55.97%, clean in release run
+       M26
    * - 27
      - medium
      - The rails at both walls ended in stubs fed from one side. At the
@@ -353,9 +353,8 @@ ECO stage, the spare checks, the sign-off configuration and the run records.
        outline are unchanged.
      - run H13 (M17's sign-off powers on the regenerated grid: 1.10% on
        VSS, 0.88% on VDD, with the rail drop along both walls), the placed
-       estimate of run M18 (0.79%), and static IR in run M19 (1.10% on VSS,
-       0.89% on VDD, the wall tables in its record); open until the release
-       run
+       estimate of run M18 (0.79%), and static IR in release run M26
+       (1.10% on VSS, 0.88% on VDD, the wall tables in its record)
    * - 28
      - medium
      - The spare insertion stopped on a reserved pin with loads (FLW-0942,
@@ -367,8 +366,7 @@ ECO stage, the spare checks, the sign-off configuration and the run records.
        port buffer, the ``unread_input`` entry removed.
      - CI's flow through global placement and the floorplan check with the
        fault ``tiler_data[250] has no port buffer of its own`` (run S13);
-       ``check-spares`` and its fault passed in run M19; open until the
-       release run
+       ``check-spares`` and its fault in release run M26
    * - 29
      - medium
      - Skew at SS came from the latest flop 32.3 ps above the flop mean,
@@ -379,10 +377,8 @@ ECO stage, the spare checks, the sign-off configuration and the run records.
        slows a tap more than 3 ps early to the fastest of nine buffers
        (x12, x10 and x8, each in SLVT, LVT and RVT) that lands no earlier.
        The FF hold round after the trim repairs the macro inputs.
-     - open until ``clock-report`` of the release run; in run M19 the taps
-       landed 16.3 ps early to 4.6 ps late against the extracted target and
-       the ECO stage trimmed four, and the sign-off command failed
-       ``clocks`` on the slew at one flip-flop's clock pin (133 ps at TT),
-       whose leaf buffer the tree builder put 107 um away (fixed in the tree
-       stage, run C13); ``clock-report`` in M19: 70.2 / 56.2 / 54.9 ps at
-       SS / TT / FF, insertion at most 288.3 ps
+     - ``clock-report`` of release run M26: 70.9 / 57.7 / 51.3 ps
+       at SS / TT / FF, insertion at most 293.3 ps, with 6 of the 8 macro taps trimmed by the ECO stage. In run M19 the
+       sign-off command failed ``clocks`` on the slew at one flip-flop's
+       clock pin (133 ps at TT), whose leaf buffer the tree builder put
+       107 um away; the tree stage now moves such sinks (run C13)

@@ -9,8 +9,8 @@ the supply straps of each instance join those of its neighbours. This page
 gives what the GPU's top level needs to place, feed, clock, constrain and
 test the column. The ports and their behaviour are in the Moraine-RAST
 interface description, and the plan behind the numbers is in the
-Moraine-RAST specification. The figures here are release 1.2.1's, from
-run M17, one ``make signoff`` on a clean checkout.
+Moraine-RAST specification. The figures here are release 1.3's, from
+run M26, one ``make signoff`` on a clean checkout.
 
 Outline and pins
 ----------------
@@ -90,7 +90,7 @@ with its north die edge on the south die edge of instance ``n``. Bit ``i`` of
 of the lower one. Both pins are 0.024 um wide on M5 and their shapes reach
 the die edge, so the seam needs no routing and no via. The pin centres, from
 the die's west edge, are the same on both edges, as ``check-chain-pins``
-measured them on the final databases of runs M11 and M17. They moved west
+measured them on the final databases of runs M11, M17 and M26. They moved west
 with the west column in release 1.1, and the spacing is now 0.864 um:
 
 .. list-table:: Chain pin centres from the die's west edge (um), north and south alike
@@ -202,18 +202,18 @@ The static drop was judged at TT with the workload's activity. Each SRAM
 macro counts 8.3 mW, the 5.9 mW that its typical view gives at that activity
 plus the 2.5 mW that the specification assumes, so the figure is an estimate.
 The
-block's own drop, fed at its M9 pins, is 1.95% of the supply, under its 2%
-limit. The GPU's grid adds its own drop from the bumps to these pins, and the
+block's own drop, fed at its M9 pins, is 1.10% of the supply on VSS and
+0.88% on VDD, under its 2% limit. The GPU's grid adds its own drop from the bumps to these pins, and the
 two add, so the top level must budget its share on top of the block's.
 
 Clock
 -----
 
 ``clk`` enters at mid-height on the west edge. The tree inside the block is
-BUFx12 in SLVT, and the SRAM macros hang on taps about 40 ps ahead of the
-flip-flops, inside the skew target. The insertion delay below was measured
-by ``clock-report`` on the final database of run M17, over all 6,757 clock
-sinks with the macros included, with parasitics extracted by OpenRCX from the
+BUFx12 in SLVT, and the SRAM macros hang on taps aimed 72 ps ahead of the
+latest flip-flop, inside the skew target. The insertion delay below was
+measured by ``clock-report`` on the final database of run M26, over all
+6,756 clock sinks with the macros included, with parasitics extracted by OpenRCX from the
 routed wires and each corner's cell libraries.
 The SS and FF figures of the macro clock pins rest on the macro's typical
 view and are estimates.
@@ -226,17 +226,17 @@ view and are estimates.
      - Latest sink
      - Skew over all sinks
    * - SS
-     - 251.9 ps
-     - 284.3 ps
-     - 76.9 ps
+     - 262.2 ps
+     - 293.3 ps
+     - 70.9 ps
    * - TT
-     - 191.6 ps
-     - 215.2 ps
-     - 60.6 ps
+     - 199.9 ps
+     - 225.4 ps
+     - 57.7 ps
    * - FF
-     - 158.8 ps
-     - 178.2 ps
-     - 52.2 ps
+     - 166.2 ps
+     - 188.5 ps
+     - 51.3 ps
 
 The port budgets count from the mean arrival at the flip-flops. The
 neighbours in the column, and any register at the top level that talks to
@@ -289,7 +289,7 @@ must run throughout. The block is in reset from the second rising edge after
      - low
      - high, a return is accepted (with nothing outstanding it raises the
        error event)
-   * - ``quad_valid``, ``l2_valid``
+   * - ``quad_valid``, ``l2_valid``, ``l2_last``
      - low
      - low, since no tile is open
    * - ``chain_out[3:0]``
@@ -308,12 +308,15 @@ a tiler and a color transfer on the first edge out of reset.
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 416 or 417
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 421 or 422
 flip-flops each, stitched by location and, inside each band, by clock gate. Each scan port has its own buffer.
 The scan cell has only an inverted output, so a chain of odd length returns
 its input inverted. ``shift`` is ``test_mode`` = 1 and ``scan_en`` = 1 at
 5 ns, ``capture`` is ``test_mode`` = 1 and ``scan_en`` = 0. ``scan_en`` also
-opens every clock gate. In functional operation both are 0.
+opens every clock gate. In functional operation both are 0. The ``shift``
+SDC holds the scan flip-flops' SE pins at 1 rather than the ``scan_en``
+port, because a timer passes no clock edge through a clock gate whose test
+enable is held at 1, and the registers behind the gates would go untimed.
 
 Timing models
 -------------
@@ -348,16 +351,44 @@ The other views are the GDS, the LEF abstract, the netlist, the SPEF, the
 SDC of each mode (``func``, ``shift``, ``capture``) and the pin-order file.
 
 The SRAM macros have a typical view only, so the block's timing at SS and
-FF, and the models built from it, carry a 10% derate on the macros and are
-estimates where a path starts or ends at a macro. That applies to the read
-data paths inside the block, not to its ports.
+FF, and the models built from it, carry a 10% derate on the macros' delays
+and on their setup and hold checks (55 ps each instead of 50), and are
+estimates where a path starts or ends at a macro. That applies to the paths
+inside the block, not to its ports.
 
-Hold at FF inside the block closes with only 1.0 ps of margin, at a depth
-macro's write data input. The views model the ports only, so a top level
-that clocks the block differently from its own SDC must time the block's
-internal hold flat (the block's netlist and SPEF read under the top's clock
-arrivals) at FF, since a few picoseconds of difference in the block's clock
-would show there first.
+Hold at FF inside the block closes with at least 6 ps in every mode
+(6.7 ps in run M26), which covers the 4 to 6 ps by which a top level that
+times the block flat under its own clock arrivals reads hold worse than the
+block timed alone. The top level therefore need not time the block's
+internal hold flat.
+
+Changes in release 1.3
+----------------------
+
+A 1.3 instance drops into the column in place of 1.2.1. The ports, the
+pin-order file, the pin positions, the chain pin offsets, the outline, the
+M9 straps, the port budgets and the reset rules are unchanged, and so is the
+function apart from the two mends below. The base layers are new, because
+the block was synthesized from 1.3's RTL and laid out again. What changes
+for the top level:
+
+- Every hand-off view is new and must be read again: GDS, LEF, netlist,
+  SPEF, the Liberty views and the SDC of each mode.
+- ``l2_last`` now reads 0 in every cycle in which ``l2_valid`` is low. In
+  1.2.1 it stayed 1 for one cycle after the block entered reset while the
+  beat of quad 63 was waiting.
+- A TRIANGLE of type 4 whose box is one quad now takes three cycles, as one
+  of type 3 does. In 1.2.1 it took four.
+- The reserved tiler pins (``tiler_data[255:239]``) are read by the RTL and
+  each has an ordinary port buffer.
+- Hold at FF inside the block closes with at least 6 ps, so the request to
+  time the block's internal hold flat is withdrawn (Timing models).
+- The block's static IR drop is 1.10% on VSS and 0.88% on VDD, against
+  1.95% and 1.45% in 1.2.1 (estimates), which leaves the top level more of
+  the 2%.
+- The clock tree is new. Skew at SS is 70.9 ps (76.9 ps in 1.2.1) and
+  the latest sink at SS arrives at 293.3 ps (284.3 ps).
+- The ``shift`` SDC clocks every register behind the clock gates (Scan).
 
 Changes in releases 1.2 and 1.2.1
 ---------------------------------

@@ -747,3 +747,43 @@ so they are estimates.
      -
      - 16,975
      - :doc:`m24_release_1_3`
+   * - P24
+     - 0ceb914, the ECO stage's fast round of M25 with the router's full
+       checker in the routing copy
+     - stopped in its second session: the check in the copy gave 1,376
+       markers, 2 between a changed net and another, and not M25's
+       corner spacing error
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - 16,975
+     - :doc:`m26_release_1_3`
+   * - P25
+     - dca687b, the full check on M25's fast-round result and a second
+       routing session with the three held nets that it named
+     - the check failed on M25's result with net7030's error among three
+       markers; after the second session it found none between a changed
+       net and another
+     -
+     -
+     -
+     -
+     - 0 (router), 0 (full check at changed nets)
+     -
+     - 16,975
+     - :doc:`m26_release_1_3`
+   * - M26
+     - dca687b, clean checkout (release 1.3)
+     - sign-off command: ``SIGNOFF PASS``, 28 passed; views, release record
+       and every own check passed
+     - +12.2 (func SS, extracted)
+     - 0
+     - +6.7 (func FF)
+     - 0
+     - 0
+     - 54,617 placed
+     - 16,975
+     - :doc:`m26_release_1_3`

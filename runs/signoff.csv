@@ -10,8 +10,8 @@ moraine_rast,exceptions,8
 moraine_rast,hold_slack_ns,0.006716
 moraine_rast,max_delays_ns,5.943
 moraine_rast,period_ns,0.943
-moraine_rast,power_mw,81.4166
-moraine_rast,setup_slack_ns,0.012222
+moraine_rast,power_mw,81.4165
+moraine_rast,setup_slack_ns,0.012231
 moraine_rast,synth_cells,51148
 moraine_rast,timed_endpoints,44676
 moraine_rast,wire_length_um,293990

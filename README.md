@@ -9,77 +9,106 @@ into the tile and resolves the tile to L2. The clock is 1.06 GHz (943 ps) at
 SS, 0.63 V, 100 C. The sample buffer lives in eight 128 x 64 register-file
 macros, with one flag flip-flop per word so that a new tile needs no clear.
 
-<img src="runs/layout_m17.png" width="220" alt="Final layout of release 1.2.1 (run M17) without the supply grid: the west column, the depth macro wall, the center slices, the color macro wall and the pin sides">
+<img src="runs/layout_m26.png" width="220" alt="Final layout of release 1.3 (run M26) without the supply grid: the west column, the depth macro wall, the center slices, the color macro wall and the pin sides">
 
 ## Releases
 
 | Release | Commit | Signed off by | What it is |
 |---|---|---|---|
-| 1.3 | in progress | not signed off | 1.2.1's function in the RTL with two mends, on new base layers with margins for the top level |
+| 1.3 | dca687b, records from the next commit | run M26 | 1.2.1's function in the RTL with two mends, on new base layers with margins for the top level |
 | 1.2.1 | b9ee594, records from the next commit | run M17 | 1.2 with one functional change made in metal only |
 | 1.2 | ce15e05, records from e11e9d3 | run M15, again in M17 | 1.1 with spare cells |
 | 1.1 | 62c07c8, record from 05628c1 | run M11 | 1.0 in a die 15.8% smaller |
 | 1.0 | c2b9e73 | run M10 | the first release |
 
-Release 1.2.1 is the current one. A tiler beat accepted with any reserved
-bit set (`tiler_data[255:239]`) now raises the error event, and the change
-is made in metal and vias only on release 1.2's final database, with 21 of
-its spare cells (the stage and patches of `eco/1.2.1/` at b9ee594,
-Moraine-RAST specification, Metal-only changes). Run M17, one `make signoff` at 8 threads from a clean checkout of
-b9ee594 with an empty `build/` and the lock beside it, rebuilt 1.2, found it
-equal to 1.2's record (`check_base: clean`), signed 1.2 off again against
-its committed figures, made 1.2.1, and gave `SIGNOFF PASS` with
-`signoff/moraine_rast_1_2_1.toml` of that commit (30 checks passed). Every own check passed
-on 1.2.1 in a patched copy of the project, and run R121 passed the release
-bars on M17's database. No cell was added, removed,
-moved or resized (125,827 with fill), the sign-off command found no change
-to base layers, pins, pin order, outline or clock tree, and of the GDS
-layers only M1 to M7 and V1 to V6 differ from 1.2's. Release 1.2.1 is
-b9ee594. M17's record (the `moraine_rast-1.2.1` rows of `runs/signoff.csv`)
-and these documents came in the commits after it, which change only
-records, documents and `signoff/pending`.
+Release 1.3 is the current one. It carries 1.2.1's function in its RTL and
+is laid out again at 1.1's outline, pins, pin order, chain pin offsets and
+M9 straps, so that a 1.3 instance drops into the column in place of 1.2.1.
+It leaves the top level at least 6 ps of hold at FF inside the block and a
+static IR drop of 1.10%, and it mends two RTL faults (`l2_last` high for a
+cycle at reset entry, and a type-4 triangle of one quad taking four cycles)
+and two holes in the constraints (no register behind a clock gate timed in
+shift, and no derate on the macros' setup and hold checks). Run M26, one
+`make signoff` at 8 threads from a clean checkout of dca687b with an empty
+`build/` and the lock beside it, gave `SIGNOFF PASS` (28 checks passed),
+wrote the release record (`runs/release_1_3/`) and passed every own check
+with its fault. Release 1.3 is dca687b. M26's record (the `moraine_rast` rows of
+`runs/signoff.csv` and `runs/release_1_3/`) and these documents came in the
+commits after it, which change only records and documents.
 
-Release 1.2 is commit ce15e05. It is release 1.1 with 70 groups of spare
-cells (NAND2, NOR2, inverter, buffer, AOI22, OAI22, AO22 as a mux, scan
-flip-flop and ties), a 30-cell group for the reserved pins' fix and held
-buffers on the 17 reserved tiler pins, at 1.1's RTL, outline, pins and
-targets (Moraine-RAST specification, Spare cells). Run M15, one `make
-signoff` of ce15e05 from a clean checkout, gave `SIGNOFF PASS` (28 passed)
-and every own check passed, and run R12 passed the release bars on its
-database. ce15e05 holds run M14's record of the base, which differs from
-M15's in two clock tap buffers, so M15's record was committed at e11e9d3.
+Release 1.2.1 is b9ee594: release 1.2 with a tiler beat accepted with any
+reserved bit set (`tiler_data[255:239]`) raising the error event, made in
+metal and vias only on 1.2's final database with 21 of its spare cells.
+Run M17, one `make signoff` of b9ee594 from a clean checkout, rebuilt 1.2,
+found it equal to 1.2's record, made 1.2.1 and gave `SIGNOFF PASS` with
+`signoff/moraine_rast_1_2_1.toml` (30 checks passed), and of the GDS layers
+only M1 to M7 and V1 to V6 differ from 1.2's. The stage, its patches, its
+make rules (`eco/1.2.1/fix_reserved.mk`, which is `mk/fix_reserved.mk` at
+that commit), its configuration and its fault script stay in the tree,
+outside the build and CI, and run at b9ee594.
+
+Release 1.2 is commit ce15e05: release 1.1 with 70 groups of spare cells
+(NAND2, NOR2, inverter, buffer, AOI22, OAI22, AO22 as a mux, scan
+flip-flop and ties) and a 30-cell group, at 1.1's RTL, outline, pins and
+targets. Run M15, one `make signoff` of ce15e05 from a clean checkout, gave
+`SIGNOFF PASS` (28 passed), and its record was committed at e11e9d3.
 
 Each release still rebuilds from its commit. Check out the commit into a
 folder beside the lock, make `build/` an empty folder and run `make
 signoff`. For 1.2, take `runs/signoff.csv` and `runs/release_1_2/` from
-e11e9d3 first, and for 1.1 take `runs/signoff.csv` from 05628c1 (the 1.1
-commit also lacked its record, because M11's `--record` rewrote the file
-only in its own checkout). The `make signoff` of b9ee594 checks the
-rebuild of 1.2 against 1.2's record before it makes 1.2.1.
+e11e9d3 first, and for 1.1 take `runs/signoff.csv` from 05628c1. The `make
+signoff` of b9ee594 checks the rebuild of 1.2 against 1.2's record before it
+makes 1.2.1.
 
 ## Targets and results
 
-Every figure below is release 1.2.1's, from run M17.
+Every figure below is release 1.3's, from run M26.
 
-| Target | Required | Measured (M17) |
+| Target | Required | Measured (M26) |
 |---|---|---|
-| Clock | 943 ps at SS with OCV | setup WNS +14.9 ps, TNS 0, extracted |
-| Hold | no violation at FF, TT and SS | +1.0 ps at FF, +12.0 ps at TT, +24.7 ps at SS, in every mode |
+| Clock | 943 ps at SS with OCV | setup WNS +12.2 ps, TNS 0, extracted |
+| Hold | no violation at FF, TT and SS | +6.7 ps at FF, +14.0 ps at TT, +19.6 ps at SS, in every mode, with every register behind a clock gate timed in shift |
 | Fully covered tile through depth | 128 cycles | 128 (`FIGURE depth_tile_cycles`) |
-| Cells | about 50,000, at most 100,000 | 51,484 synthesized from the 1.2.1 RTL, 55,514 placed (1.2's, spares included), at 2 blend lanes |
-| Insertion delay, skew | 350 ps, 80 ps at every corner | 284.3 ps and 76.9 ps at SS, 215.2 ps and 60.6 ps at TT, 178.2 ps and 52.2 ps at FF, macros included (own report) |
-| Port budgets | 470 ps west, 330 ps east and chain | met in every mode, port skew 31.7 ps |
-| Outline | die height 1.5 x width, from 56% | die 106.38 x 159.57 um (1.5000), 16,975.1 um2, core 55.9% full with the frozen netlist |
-| Static IR drop | 2% per rail | 1.95% on VSS, 1.45% on VDD (estimate), fed at the M9 pins |
-| Vt mix | SLVT 32% of cells or less | 27.25% |
+| Triangle of one quad | three cycles, type 3 or 4 | 177 cycles for 60 of either type (`FIGURE flat_triangle_cycles`, `plane_triangle_cycles`) |
+| Cells | about 50,000, at most 100,000 | 51,148 synthesized (the sign-off count), 54,617 placed (spares included), at 2 blend lanes |
+| Insertion delay, skew | 350 ps, 80 ps at every corner | 293.3 ps and 70.9 ps at SS, 225.4 ps and 57.7 ps at TT, 188.5 ps and 51.3 ps at FF, macros included (own report) |
+| Port budgets | 470 ps west, 330 ps east and chain | met in every mode, port skew 31.3 ps |
+| Outline | die height 1.5 x width, from 56% | die 106.38 x 159.57 um (1.5000), 16,975.1 um2, core 55.97% full with the frozen netlist |
+| Static IR drop | 2% per rail | 1.10% on VSS, 0.88% on VDD (estimate), fed at the M9 pins |
+| Vt mix | SLVT 32% of cells or less | 25.58% |
 | Layers | signals M1 to M7 | M1 to M7, supply on M8 and M9 |
-| DRC, LVS | clean, no class of error beyond a stock block's | 0 violations (the deck ran on part of the die, as the command checks on a die of this size; 21,754 markers in the rules that stock blocks also break are not judged), LVS clean (metal traced to the cells' pins, since ASAP7 has no LVS deck) |
+| DRC, LVS | clean, no class of error beyond a stock block's | 0 violations (the deck ran on 36 of the die's 176 windows, as the command checks on a die of this size; 26,418 markers in 16 rules that stock blocks also break are not judged), routing check clean, LVS clean (metal traced to the cells' pins, since ASAP7 has no LVS deck) |
 | Column of eight | chain connects by abutment | seven seams joined on M5 with no routing, M9 straps lined up (own check), eight-instance simulation passes |
-| Port models within 10 ps | every port path | 1,427 paths a corner, worst 0.4 ps at SS, 0.3 ps at TT, 0.2 ps at FF |
-| Power (workload, TT) | | 81.6 mW (estimate), 66.8 mW of it the macros' |
+| Port models within 10 ps | every port path | 1,427 paths a corner, worst 0.5 ps at SS, 0.3 ps at TT, 0.2 ps at FF, rise and fall each |
+| Power (workload, TT) | | 81.4 mW (estimate), 66.8 mW of it the macros' |
 
 Figures on macro paths, power and IR drop rest on the SRAM macro's
 typical-only view and are estimates.
+
+## Releases 1.2.1 and 1.3 compared
+
+| Item | 1.2.1 (M17) | 1.3 (M26) |
+|---|---|---|
+| Synthesized cells, fill of the core with the frozen netlist | 51,484 (1.1's netlist frozen at 55.9%) | 51,148, 55.97% |
+| Placed cells, placed fill (own outline check) | 55,514, 59.1% | 54,617, 58.6% |
+| Setup WNS at SS (goal +10 ps) | +14.9 ps | +12.2 ps |
+| Hold WNS at FF / TT / SS, every mode (goal +6 ps at FF) | +1.0 / +12.0 / +24.7 ps | +6.7 / +14.0 / +19.6 ps |
+| Macro input setup and hold checks | 50 ps, typical | 55 ps, derated by 10% |
+| Hold buffers at global routing: functional, shift in a clock group, shift across groups, ports | 259, 190, 265, 1,337 (2,051, 149.6 um2) | 263, 173, 323, 736 (1,495, 109.0 um2) |
+| Hold cells added by the ECO stage | 5 | 64 new or resized |
+| Insertion, SS / TT / FF | 284.3 / 215.2 / 178.2 ps | 293.3 / 225.4 / 188.5 ps |
+| Skew, SS / TT / FF (target 78 ps at SS) | 76.9 / 60.6 / 52.2 ps | 70.9 / 57.7 / 51.3 ps |
+| Port skew at SS | 31.7 ps | 31.3 ps |
+| Worst clock slew at TT (limit 60 ps) | 57.3 ps | 36.8 ps |
+| Static IR drop, VSS / VDD (target 1.5%) | 1.95% / 1.45% | 1.10% / 0.88% |
+| Worst VSS rail at the wall edges: depth west, depth east, color west, color east | 6.0, 13.7, 9.6, 11.8 mV | 3.22, 4.70, 4.33, 6.05 mV |
+| SLVT share | 27.25% | 25.58% |
+| Power (workload, TT, estimate) | 81.6 mW | 81.4 mW |
+| Port models, worst error at SS / TT / FF (rise, fall) | 0.4 / 0.3 / 0.2 ps (worst of both) | 0.5, 0.3 / 0.3, 0.3 / 0.2, 0.2 ps |
+| One-quad triangles, type 3 / type 4 (60 of each) | 177 / 236 cycles | 177 / 177 cycles |
+
+The walls' rail figures come from `scripts/ir_walls.py` on the sign-off
+command's voltage files.
 
 ## Releases 1.1, 1.2 and 1.2.1 compared
 
@@ -100,56 +129,6 @@ typical-only view and are estimates.
 | Static IR drop (estimate) | 1.78% | 1.95% | 1.95% |
 | Reserved-bit error paths, SS setup / FF hold | none | none | +87.8 / +49.8 ps |
 | GDS layers changed | | every layer against 1.1 | M1 to M7, V1 to V6 against 1.2 |
-
-## Release 1.3 in progress
-
-Release 1.3 puts 1.2.1's function into the RTL and rebuilds the block on new
-base layers, at 1.1's outline, pins, pin order, M9 straps and chain pin
-offsets, so that a 1.3 instance drops into the column in place of 1.2.1. It
-gives the top level the margins that 1.2.1 left too small, and it mends two
-RTL faults and two holes in the constraints:
-
-- Hold at FF: the ECO stage repairs every endpoint below 6 ps at FF (to
-  7 ps), and its closing check on the extracted result fails below 6 ps of
-  hold at FF or 10 ps of setup at SS. Setup at SS is taken to 11 ps, by
-  `repair_timing` to 0 ps and then by SLVT swaps on the paths still below.
-  The sign-off configuration has goals on hold and setup.
-- Static IR drop: every rail end at the macro keep-outs gets an M5 pair, and
-  M8 is at 10.8 um. With M17's sign-off powers on M17's layout the
-  regenerated grid drops 1.10% on VSS and 0.88% on VDD, against 1.95% and
-  1.45% (run H13).
-- Clock: the macro taps are aimed from the latest flip-flop and trimmed by
-  drive as well as Vt, a leaf buffer far from its flip-flops moves to them,
-  a flip-flop far from its leaf buffer moves to the nearest leaf of its
-  tree, and the raster setup's select register is clocked about 35 ps
-  early.
-- `l2_last` is gated with the synchronized reset, so that it reads 0
-  whenever `l2_valid` is low, and a type-4 triangle's edges and plane load
-  in one cycle, so that a triangle of one quad takes three cycles of either
-  type. The bench checks both, and both checks fail on the RTL before.
-- The shift constraints hold the scan flip-flops' SE pins at 1 rather than
-  `scan_en`, so that every register behind a clock gate is timed in shift,
-  and the CI placement check runs its unconstrained-endpoint check in shift
-  again. The macro derate covers the setup and hold checks too (55 ps).
-- The reserved tiler pins get ordinary port buffers, and the scripts and
-  patches of 1.2.1's metal-only change stay in `eco/1.2.1/`, outside the
-  build and CI. They run at b9ee594.
-
-1.3 is not released yet. The netlist fills the core to 55.97%
-(`check-outline` clean, run S14). The setup miss on the raster setup's
-operand select that stopped runs M20 to M23 is closed in the tree stage,
-which clocks the select register about 35 ps early, and a second tree fault
-that release run M24 found (a leaf buffer 57 um from its flip-flops, 77 ps
-of clock slew at TT) is closed by moving far leaf buffers to their
-flip-flops (run record P21 to M25). Release run M25, one `make signoff` of
-e8ee334 from a clean checkout with an empty `build/`, then met every timing
-goal (setup +12.2 ps at SS, hold +6.7 ps at FF) and the clock checks, and
-gave `SIGNOFF FAIL` on one routing error: a corner spacing error on M4
-between a net that the ECO stage's hold round routed again and a neighbour
-that it held fixed. The `moraine_rast` rows of `runs/signoff.csv` are
-M25's `--record`. The next step is that error, in the ECO stage's routing,
-and then one uninterrupted `make signoff` of the landed commit from a clean
-checkout must give `SIGNOFF PASS` with every own check passing.
 
 ## RTL freeze
 
@@ -176,43 +155,34 @@ netlist to 56.37% of the core; written inline it gives 51,156 cells and
 
 ## What is closed and what is open
 
-Closed for release 1.2.1: every check of `signoff run` and every own check
-with its fault demonstration, in run M17.
-
-Closed on the 1.3 tree: the bench on the 1.3 RTL (15 of 15, with the new
-checks of `l2_last` and of the triangle rate, which fail on the RTL before),
-the mutants over every module (30 of 30, and 18 of 20 in control), coverage,
-the CI items with the placement check in all four modes and the floorplan
-check with its fault, and `check-outline` at 55.97% (runs S14 and T14). In
-release run M25 every check of `signoff run` but `routing` passed, with
-setup +12.2 ps at SS and hold +6.7 / +14.0 / +19.6 ps at FF / TT / SS in
-every mode, the registers behind the clock gates timed in shift and the
-macros' setup and hold checks derated to 55 ps. The views, the release
-record and every own check with its fault passed in M25 too.
+Closed for release 1.3: every check of `signoff run` and every own check
+with its fault demonstration, in run M26.
 
 Open:
 
-- Release 1.3 is not signed off. In its release run M25 the sign-off
-  command passed every check but `routing`, which found one corner spacing
-  error on M4 (`net7030` and `u_depth/early_data[247]` at 47.710, 33.108 um)
-  after the ECO stage's hold round. The router reported 0 violations in
-  that round, with the neighbour held as a fixed wire in its copy.
-- The outline has 5.4 um2 left under 56% with the 1.3 netlist, and any RTL
-  change can move the fill by a few tenths of a percent either way through
-  ABC's mapping of unchanged units.
-- The raster setup's operand select (`second_pass`) still ends in one
-  buffer with 63 to 67 loads. With its register clocked early it is the
-  worst setup path at +12.2 ps (M25), and its slack moved by 6 ps between
-  runs P21 and P22, whose trees differ only at the sample stage.
-- The ECO stage routes in windows, and once the hold round puts cells
-  across the die, the windows cover the whole die. In M25's fast round,
-  64 hold cells took 535 nets to route.
 - Mutants 96 and 103 survive 1.3's draw, as they did 1.2's, and are listed
   in `signoff/pending` with their causes. Mutant 103 cannot change any
   port, and mutant 96 only acts at 8 lanes, while mutants are drawn at 2.
   Mutant 10 of 1.2.1's draw (the stencil read mask's reset value) is not in
   1.3's draw, and the weakness it showed stands, since no port can show
   that reset value. It is listed too.
+- The outline has 5.4 um2 left under 56% with the 1.3 netlist, and any RTL
+  change can move the fill by a few tenths of a percent either way through
+  ABC's mapping of unchanged units.
+- The raster setup's operand select (`second_pass`) still ends in one
+  buffer with 63 to 67 loads. With its register clocked early it is the
+  worst setup path at +12.2 ps (M26), and its slack moved by 6 ps
+  between runs P21 and P22, whose trees differ only at the sample stage.
+- The ECO stage routes in windows, and once the hold round puts cells
+  across the die, the windows cover the whole die. In run M26's fast
+  round, 64 hold cells took 535 nets to route, and after the full check
+  three held nets were routed again with them in a second session.
+- The router's full checker, which the ECO stage runs on each routing
+  session's result, is stricter than the sign-off command's routing check
+  (648 markers on M25's final ECO database, against one), so the stage acts
+  only on its markers between a changed net and another net, and counts
+  those that name a changed net alone. In the session's routing copy it did
+  not find M25's error (run P24), and why is not known.
 - The new bench checks sample `l2_last` at the falling clock edge like the
   other outputs, and the rate check times fully covered quads only, each on
   a quad of its own. While the case with the quad-63 beat refused holds
@@ -245,14 +215,12 @@ check on the detailed placement, which is also shown to fail on a damaged
 copy.
 
 `make signoff` builds the block from a clean checkout to GDS at 8 threads
-(`NUM_CORES`, which the ECO stage follows), runs `signoff run signoff/moraine_rast.toml
---record`, writes the hand-off views and the release record
-(`runs/release_1_3/`), and runs the project's own checks, each with the
-demonstration that it fails on a damaged input. Every step runs even when
-one before it failed, and the target ends with the list of the steps that
-failed. Run M17 (release 1.2.1) took 2 h 16 min. The 1.3 flow reached the
-ECO stage after about 70 minutes in run M20, and its ECO stage routes more.
-The own checks:
+(`NUM_CORES`, which the ECO stage follows), runs `signoff run
+signoff/moraine_rast.toml --record`, writes the hand-off views and the
+release record (`runs/release_1_3/`), and runs the project's own checks,
+each with the demonstration that it fails on a damaged input. Every step
+runs even when one before it failed, and the target ends with the list of
+the steps that failed. Run M26 (release 1.3) took 2 h 53 min. The own checks:
 
 | Target | Check |
 |---|---|
@@ -278,7 +246,10 @@ macro clock taps at SS, repairs what still fails on the extracted database
 (setup at SS to 11 ps, with SLVT swaps beyond what `repair_timing` reaches,
 and hold at FF to 7 ps, so that at least 10 and 6 ps remain), one corner a
 session, legalizes only the cells that it changes and routes only their nets, and passes the database through
-when nothing fails. It ends with a check of its result on the extracted
+when nothing fails. After each routing session the router's full checker
+reads the written result around the changed nets, and a marker between a
+changed net and a held one sends the held net back to the router in a new
+session, at most twice a round. It ends with a check of its result on the extracted
 wires, setup at SS against 10 ps and hold at FF against 6 ps, and fails
 below either. `python3 scripts/ir_walls.py` prints the drop of each rail
 along both walls' edges from a voltage file of the sign-off command or of
