@@ -354,7 +354,8 @@ ECO stage, the spare checks, the sign-off configuration and the run records.
      - run H13 (M17's sign-off powers on the regenerated grid: 1.10% on
        VSS, 0.88% on VDD, with the rail drop along both walls), the placed
        estimate of run M18 (0.79%), and static IR in release run M26
-       (1.10% on VSS, 0.88% on VDD, the wall tables in its record)
+       (1.10% on VSS, 0.88% on VDD, and 3.22 to 6.05 mV on the worst VSS
+       rail at the macro wall edges)
    * - 28
      - medium
      - The spare insertion stopped on a reserved pin with loads (FLW-0942,
@@ -366,7 +367,7 @@ ECO stage, the spare checks, the sign-off configuration and the run records.
        port buffer, the ``unread_input`` entry removed.
      - CI's flow through global placement and the floorplan check with the
        fault ``tiler_data[250] has no port buffer of its own`` (run S13);
-       ``check-spares`` and its fault in release run M26
+       ``check-spares`` and its fault passed in release run M26
    * - 29
      - medium
      - Skew at SS came from the latest flop 32.3 ps above the flop mean,
@@ -378,7 +379,8 @@ ECO stage, the spare checks, the sign-off configuration and the run records.
        (x12, x10 and x8, each in SLVT, LVT and RVT) that lands no earlier.
        The FF hold round after the trim repairs the macro inputs.
      - ``clock-report`` of release run M26: 70.9 / 57.7 / 51.3 ps
-       at SS / TT / FF, insertion at most 293.3 ps, with 6 of the 8 macro taps trimmed by the ECO stage. In run M19 the
+       at SS / TT / FF, insertion at most 293.3 ps, with 6 of the 8 macro
+       taps trimmed by the ECO stage. In run M19 the
        sign-off command failed ``clocks`` on the slew at one flip-flop's
        clock pin (133 ps at TT), whose leaf buffer the tree builder put
        107 um away; the tree stage now moves such sinks (run C13)
